@@ -51,8 +51,8 @@ Slot strobes
 ------------
 
 ``slot_strobe[C]`` is high for one cycle at each slot start of carrier C, and for two cycles at the slot that begins
-the 32,768-chip short-PN period. The partition numbers chips from the first sample accepted after the first cycle of
-the strobe.
+the 32,768-chip short-PN period. The strobe passes two registers on its way to the partition, so the partition
+numbers chips from the first sample that arrives three or more cycles after the first cycle of the strobe.
 
 ================================ ===============================================================================
 Case                             Outcome
@@ -131,8 +131,10 @@ request or acknowledge left over from before a reset never completes a new acces
 Interrupts
 ----------
 
-Events of the demod domain reach ``IRQ_STATUS`` through toggle synchronizers. For two ``clk_fab`` cycles after
-``rst_fab_n`` is released, and while the demod domain is in reset, a toggle is copied without setting a status bit.
+Events of the demod domain reach ``IRQ_STATUS`` through toggle synchronizers. For three ``clk_fab`` cycles after
+``rst_fab_n`` is released (the two synchronizer stages and the history register), and while the demod domain is in
+reset, a toggle is copied without setting a status bit. Events of one kind closer than four ``clk_demod`` cycles
+apart set the status bit once.
 ``ahb_irq`` is high while ``IRQ_STATUS & IRQ_ENABLE`` is nonzero.
 
 Top registers
@@ -235,7 +237,7 @@ Event                             Outcome
                                   answers ERROR until the demod reset has been released and seen in ``clk_fab``;
                                   interrupt status is kept and no event is flagged
 ``rst_fab_n`` alone               fabric domain reset (``IRQ_STATUS``, ``IRQ_ENABLE``, ``ahb_irq`` low,
-                                  ``ahb_hreadyout`` high); demod processing goes on; no event is flagged for two
+                                  ``ahb_hreadyout`` high); demod processing goes on; no event is flagged for three
                                   ``clk_fab`` cycles after the release
 both                              full reset
 ================================= ===============================================================================
