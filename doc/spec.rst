@@ -29,7 +29,7 @@ Top vector rate           1 per cycle   four carriers at one vector every four c
 ========================= ============= ==========================================================
 
 The partition works correctly for sample intervals down to 32 cycles, which leaves room for the longest finger pass
-(4 x ``FINGERS`` + 8 cycles, 56 cycles at ``FINGERS`` = 12) within two sample intervals. Benches use the shorter
+(4 x ``FINGERS`` + 15 cycles, 63 cycles at ``FINGERS`` = 12) within two sample intervals. Benches use the shorter
 interval in runs that do not measure rates.
 
 Size parameter

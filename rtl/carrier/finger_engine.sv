@@ -58,6 +58,7 @@ module finger_engine
   localparam logic [KW-1:0] LAST_FINGER = KW'(FINGERS - 1);
   localparam logic [CW-1:0] LAST_ISSUE = CW'(4 * FINGERS - 1);
   localparam logic [11:0] START_LEAD = 12'(COMBINE_LAG + 1);
+  localparam logic [10:0] LAST_CHIP = 11'(SLOT_CHIPS - 1);
   localparam logic [8:0] MIN_DELAY = 9'(DELAY_MIN);
   localparam logic [8:0] MAX_DELAY = 9'(DELAY_MAX);
 
@@ -234,8 +235,8 @@ module finger_engine
       strobe_early <= 1'b0;
       strobe_missing <= 1'b0;
     end else begin
-      strobe_early <= start && locked && jump && (chip != 11'd2047);
-      strobe_missing <= start && locked && !jump && (chip == 11'd2047);
+      strobe_early <= start && locked && jump && (chip != LAST_CHIP);
+      strobe_missing <= start && locked && !jump && (chip == LAST_CHIP);
     end
   end
 

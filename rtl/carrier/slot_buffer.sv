@@ -1,6 +1,8 @@
 // Ping-pong slot buffer
 
-module slot_buffer (
+module slot_buffer
+  import demod_pkg::*;
+(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
@@ -27,6 +29,7 @@ module slot_buffer (
   output logic        slot_done
 );
 
+  localparam logic [8:0] LAST_WORD = 9'(SLOT_WORDS - 1);
   localparam logic [3:0] MAX_OWNED = 4'd15;
 
   // release input register
@@ -75,7 +78,7 @@ module slot_buffer (
   assign write_held1 = held1 && free && !held0;
   assign write_word = word_pending && free && !held0 && !held1;
   assign write_any = write_held0 || write_held1 || write_word;
-  assign announce = write_word && (word_addr == 9'd511);
+  assign announce = write_word && (word_addr == LAST_WORD);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
