@@ -7,26 +7,16 @@ import os
 import re
 import sys
 
-# Cells that the fab's yield review bans, at both levels and in every stage
-BANNED = [
-    "sg13g2_and4_1",
-    "sg13g2_nand4_1",
-    "sg13g2_nor4_1",
-    "sg13g2_or4_1",
-    "sg13g2_a22oi_1",
-    "sg13g2_a221oi_1",
-    "sg13g2_mux4_1",
-    "sg13g2_ebufn_*",
-    "sg13g2_einvn_*",
-    "sg13g2_dlhq_1",
-    "sg13g2_dlhr_1",
-    "sg13g2_dlhrq_1",
-    "sg13g2_dllr_1",
-    "sg13g2_dllrq_1",
-    "sg13g2_sighold",
-    "sg13g2_dlygate4sd2_1",
-    "sg13g2_dlygate4sd3_1",
-]
+LIST = os.path.join(os.path.dirname(os.path.abspath(__file__)), "banned_cells.txt")
+
+
+def read_list(path):
+    with open(path) as handle:
+        entries = [line.split("#", 1)[0].strip() for line in handle]
+    return [entry for entry in entries if entry]
+
+
+BANNED = read_list(LIST)
 
 CORNERS = ["slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C"]
 
@@ -169,9 +159,12 @@ def main():
 
     if "PDK_ROOT" not in os.environ:
         sys.exit("error: PDK_ROOT is not set")
+    if not BANNED:
+        sys.exit(f"error: {LIST} lists no cell")
     kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref", "sg13g2_stdcell")
     os.makedirs(args.out, exist_ok=True)
     failed = False
+    written = []
 
     # List the views to filter
     views = [(os.path.join("lib", f"sg13g2_stdcell_{corner}.lib"), filter_liberty) for corner in CORNERS]
@@ -195,9 +188,7 @@ def main():
             print(f"  error: a banned cell is still in {target}")
             failed = True
         print(f"  removed {len(removed)} of {len(names)} cells: {' '.join(removed)}")
-        with open(target, "w") as handle:
-            handle.write(filtered)
-        print(f"  wrote {target} with {len(left)} cells")
+        written.append((target, filtered, len(left)))
 
         # Audit the slow Liberty against the rule words
         if relative.endswith(f"{CORNERS[0]}.lib"):
@@ -206,15 +197,20 @@ def main():
                     print(f"  error: {name} falls under the rule '{rule}' but is not banned")
                     failed = True
 
+    # Write nothing from a kit that fails, so that no stale view looks current
+    if failed:
+        print("RESTRICTED VIEWS FAILED")
+        sys.exit(1)
+    for target, filtered, count in written:
+        with open(target, "w") as handle:
+            handle.write(filtered)
+        print(f"wrote {target} with {count} cells")
+
     # Copy the primitives that the cell models instantiate
     udp = os.path.join(kit, "verilog", "sg13g2_udp.v")
     with open(udp) as source, open(os.path.join(args.out, "sg13g2_udp.v"), "w") as target:
         target.write(source.read())
     print(f"copied {udp}")
-
-    if failed:
-        print("RESTRICTED VIEWS FAILED")
-        sys.exit(1)
     print("restricted views written")
 
 

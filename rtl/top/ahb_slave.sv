@@ -78,6 +78,7 @@ module ahb_slave (
   logic [EVENTS-1:0]  event_history;
   logic [EVENTS-1:0]  event_new;
   logic               events_live;
+  logic               fabric_ready;
 
   // Demod side
   logic               req_sync;
@@ -122,7 +123,7 @@ module ahb_slave (
 
   reset_sync u_fabric_state_sync (
     .clk         (clk_demod),
-    .async_rst_n (rst_fab_n),
+    .async_rst_n (fabric_ready),
     .test_mode   (test_mode),
     .sync_rst_n  (fabric_up_sync)
   );
@@ -151,6 +152,16 @@ module ahb_slave (
   // no reset so that the first transfer after rst_fab_n sees the true state.
   always_ff @(posedge clk_fab) begin
     demod_up <= demod_up_sync;
+  end
+
+  // Mark the fabric domain out of reset. The demod side takes its reset state from this register rather than from
+  // the port, so the crossing starts at a clock edge and keeps its whole bound.
+  always_ff @(posedge clk_fab or negedge rst_fab_n) begin
+    if (!rst_fab_n) begin
+      fabric_ready <= 1'b0;
+    end else begin
+      fabric_ready <= 1'b1;
+    end
   end
 
   // Count edges since rst_fab_n

@@ -490,8 +490,8 @@ module demod_top
   for (genvar c = 0; c < 4; c++) begin : g_read_bound
     for (genvar w = 0; w < 4; w++) begin : g_word
       a_read_to_energy_within_12: assert property (@(posedge clk_demod) disable iff (!rst_n)
-        $past(sb_rd_en[c] && !issue_tag[c].decover && (sb_rd_addr[c][1:0] == 2'(w)), FIRST_WORD_LATENCY - w)
-        |-> (energy_valid && (energy_tag.carrier == 2'(c))
+        !$past(sb_rd_en[c] && !issue_tag[c].decover && (sb_rd_addr[c][1:0] == 2'(w)), FIRST_WORD_LATENCY - w)
+        || (energy_valid && (energy_tag.carrier == 2'(c))
              && (energy_tag.entry == $past(issue_tag[c].entry, FIRST_WORD_LATENCY - w))
              && (energy_tag.vector == $past(issue_tag[c].vector, FIRST_WORD_LATENCY - w)))
             || (generation[2*c +: 2] != $past(issue_tag[c].generation, FIRST_WORD_LATENCY - w)));

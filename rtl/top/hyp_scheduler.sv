@@ -482,7 +482,7 @@ module hyp_scheduler
 
     // a compared entry was taken in this slot
     /* verilator lint_off SYNCASYNCNET */
-    a_compare_taken: assert property (@(posedge clk) disable iff (!rst_n) compare_here |-> (inflight != 2'd0));
+    a_compare_taken: assert property (@(posedge clk) disable iff (!rst_n) !compare_here || (inflight != 2'd0));
     /* verilator lint_on SYNCASYNCNET */
   end
 
@@ -537,15 +537,15 @@ module hyp_scheduler
 
   // energies arrive on their carrier's fixed phase
   /* verilator lint_off SYNCASYNCNET */
-  a_energy_phase: assert property (@(posedge clk) disable iff (!rst_n) energy_valid |-> (energy_tag.carrier == chosen));
+  a_energy_phase: assert property (@(posedge clk) disable iff (!rst_n) !energy_valid || (energy_tag.carrier == chosen));
 
   // the next pair of the compared carrier is registered in the cycle after its energy
   a_compare_choice_one_cycle: assert property (@(posedge clk) disable iff (!rst_n)
-    compare |=> (pair_carrier == $past(energy_tag.carrier)));
+    !$past(compare) || (pair_carrier == $past(energy_tag.carrier)));
 
   // a detection withdraws the carrier's next pair and stops its tests in the same cycle
   a_detect_redirects: assert property (@(posedge clk) disable iff (!rst_n)
-    detect |=> (!pair_valid && !test_go[pair_carrier]));
+    !$past(detect) || (!pair_valid && !test_go[pair_carrier]));
   /* verilator lint_on SYNCASYNCNET */
 
 endmodule
