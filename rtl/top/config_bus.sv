@@ -3,9 +3,12 @@
 module config_bus (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         bus_req,
   input  logic         bus_we,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [11:0]  bus_addr,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [31:0]  bus_wdata,
   output logic         bus_ack,
   output logic [31:0]  bus_rdata,
@@ -75,57 +78,88 @@ module config_bus (
   assign low_write = bus_req && bus_we && low_hit;
   assign hyp_write = bus_req && bus_we && hyp_hit;
 
-  // Control and thresholds
+  // Control
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ctrl_run <= 1'b0;
-      for (int n = 0; n < LEN_CODES; n++) begin
-        thresh_level[n] <= '0;
-      end
-    end else if (low_write) begin
-      if (low_index == WORD_CTRL) begin
-        ctrl_run <= bus_wdata[0];
-      end
-      for (int n = 0; n < LEN_CODES; n++) begin
-        if (low_index == WORD_THRESH + 5'(n)) begin
-          thresh_level[n] <= bus_wdata[27:0];
-        end
-      end
+    end else if (low_write && low_index == WORD_CTRL) begin
+      ctrl_run <= bus_wdata[0];
     end
   end
 
+  // Thresholds
   for (genvar n = 0; n < LEN_CODES; n++) begin : gen_thresh
-    assign thresh[28*n+:28] = thresh_level[n];
+    logic        thresh_clk;
+    logic [27:0] level;
+
+    clock_gate u_thresh_gate (
+      .clk       (clk),
+      .enable    (low_write && low_index == WORD_THRESH + 5'(n)),
+      .scan_en   (scan_en),
+      .gated_clk (thresh_clk)
+    );
+
+    always_ff @(posedge thresh_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        level <= '0;
+      end else begin
+        level <= bus_wdata[27:0];
+      end
+    end
+
+    assign thresh_level[n] = level;
+    assign thresh[28*n+:28] = level;
   end
 
   // Hypothesis table
   for (genvar i = 0; i < HYP_ENTRIES; i++) begin : gen_hyp
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic       entry_clk;
+    logic [9:0] entry;
+
+    clock_gate u_entry_gate (
+      .clk       (clk),
+      .enable    (hyp_write && hyp_index == 6'(i)),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
       if (!rst_n) begin
-        hyp_enable[i]    <= 1'b0;
-        hyp_mac[6*i+:6]  <= '0;
-        hyp_len[3*i+:3]  <= '0;
-      end else if (hyp_write && hyp_index == 6'(i)) begin
-        hyp_enable[i]    <= bus_wdata[31];
-        hyp_mac[6*i+:6]  <= bus_wdata[5:0];
-        hyp_len[3*i+:3]  <= bus_wdata[10:8];
+        entry <= '0;
+      end else begin
+        entry <= {bus_wdata[31], bus_wdata[10:8], bus_wdata[5:0]};
       end
     end
 
-    assign hyp_entry[i] = {hyp_enable[i], hyp_len[3*i+:3], hyp_mac[6*i+:6]};
+    assign hyp_entry[i]     = entry;
+    assign hyp_enable[i]    = entry[9];
+    assign hyp_len[3*i+:3]  = entry[8:6];
+    assign hyp_mac[6*i+:6]  = entry[5:0];
   end
 
   // Count transforms over the window
   assign fires = {1'b0, bank_fire[0]} + {1'b0, bank_fire[1]};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic perf_load;
+  logic perf_clk;
+
+  assign perf_load = low_write && low_index == WORD_PERF_CYCLES;
+
+  clock_gate u_perf_gate (
+    .clk       (clk),
+    .enable    (perf_load || perf_cycles != 32'd0),
+    .scan_en   (scan_en),
+    .gated_clk (perf_clk)
+  );
+
+  always_ff @(posedge perf_clk or negedge rst_n) begin
     if (!rst_n) begin
       perf_cycles <= '0;
       perf_count  <= '0;
-    end else if (low_write && low_index == WORD_PERF_CYCLES) begin
+    end else if (perf_load) begin
       perf_cycles <= bus_wdata;
       perf_count  <= '0;
-    end else if (perf_cycles != 32'd0) begin
+    end else begin
       perf_cycles <= perf_cycles - 32'd1;
       perf_count  <= perf_count + 32'(fires);
     end
@@ -171,24 +205,42 @@ module config_bus (
   assign local_word = low_hit ? low_word : hyp_hit ? hyp_word : 32'd0;
 
   // Forward partition accesses
+  logic car_request;
+  logic request_clk;
+
+  assign car_request = bus_req && car_hit;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_req     <= '0;
       cfg_pending <= '0;
-      cfg_we      <= 1'b0;
-      cfg_addr    <= '0;
-      cfg_wdata   <= '0;
     end else begin
       cfg_req <= '0;
-      if (bus_req && car_hit) begin
+      if (car_request) begin
         cfg_req[car_index]     <= 1'b1;
         cfg_pending[car_index] <= 1'b1;
-        cfg_we                 <= bus_we;
-        cfg_addr               <= {2'b00, bus_addr[7:2]};
-        cfg_wdata              <= bus_wdata;
       end else if (cfg_done) begin
         cfg_pending <= '0;
       end
+    end
+  end
+
+  clock_gate u_request_gate (
+    .clk       (clk),
+    .enable    (car_request),
+    .scan_en   (scan_en),
+    .gated_clk (request_clk)
+  );
+
+  always_ff @(posedge request_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_we    <= 1'b0;
+      cfg_addr  <= '0;
+      cfg_wdata <= '0;
+    end else begin
+      cfg_we    <= bus_we;
+      cfg_addr  <= {2'b00, bus_addr[7:2]};
+      cfg_wdata <= bus_wdata;
     end
   end
 
@@ -202,19 +254,31 @@ module config_bus (
   end
 
   // Acknowledge local accesses after one cycle and partition accesses with their cfg_ack
+  logic local_request;
+  logic answer_clk;
+
+  assign local_request = bus_req && !car_hit;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      bus_ack   <= 1'b0;
+      bus_ack <= 1'b0;
+    end else begin
+      bus_ack <= local_request || cfg_done;
+    end
+  end
+
+  clock_gate u_answer_gate (
+    .clk       (clk),
+    .enable    (local_request || cfg_done),
+    .scan_en   (scan_en),
+    .gated_clk (answer_clk)
+  );
+
+  always_ff @(posedge answer_clk or negedge rst_n) begin
+    if (!rst_n) begin
       bus_rdata <= '0;
     end else begin
-      bus_ack <= 1'b0;
-      if (bus_req && !car_hit) begin
-        bus_ack   <= 1'b1;
-        bus_rdata <= local_word;
-      end else if (cfg_done) begin
-        bus_ack   <= 1'b1;
-        bus_rdata <= cfg_word;
-      end
+      bus_rdata <= local_request ? local_word : cfg_word;
     end
   end
 

@@ -115,6 +115,7 @@ module demod_top
   config_bus u_cfg (
     .clk        (clk_demod),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .bus_req    (bus_req),
     .bus_we     (bus_we),
     .bus_addr   (bus_addr),

@@ -41,44 +41,64 @@ module wht_bank
     end
   end
 
-  // butterflies on index bit 0
-  logic signed [8:0] level1_i [16];
-  logic signed [8:0] level1_q [16];
+  // The 16-point transform is H4 (x) H4, so one set of four 4-point kernels does index bits 0 and 1 in the
+  // cycle a vector is taken and index bits 2 and 3 in the next. A bank takes a vector at most every other
+  // cycle, so the two uses never meet.
+  logic              stage1_valid;
+  logic signed [9:0] stage1_i [16];
+  logic signed [9:0] stage1_q [16];
+
+  // select chip groups {4g..4g+3} or stage groups {g, g+4, g+8, g+12}
+  logic signed [9:0] operand_i [4][4];
+  logic signed [9:0] operand_q [4][4];
 
   always_comb begin
-    for (int j = 0; j < 16; j++) begin
-      if ((j & 1) == 0) begin
-        level1_i[j] = 9'(chip_i[j]) + 9'(chip_i[j+1]);
-        level1_q[j] = 9'(chip_q[j]) + 9'(chip_q[j+1]);
-      end else begin
-        level1_i[j] = 9'(chip_i[j-1]) - 9'(chip_i[j]);
-        level1_q[j] = 9'(chip_q[j-1]) - 9'(chip_q[j]);
+    for (int g = 0; g < 4; g++) begin
+      for (int k = 0; k < 4; k++) begin
+        if (take) begin
+          operand_i[g][k] = 10'(chip_i[4*g+k]);
+          operand_q[g][k] = 10'(chip_q[4*g+k]);
+        end else begin
+          operand_i[g][k] = stage1_i[g+4*k];
+          operand_q[g][k] = stage1_q[g+4*k];
+        end
       end
     end
   end
 
-  // butterflies on index bit 1
-  logic signed [9:0] level2_i [16];
-  logic signed [9:0] level2_q [16];
+  // butterflies on the low operand bit
+  logic signed [10:0] pair_i [4][4];
+  logic signed [10:0] pair_q [4][4];
 
   always_comb begin
-    for (int j = 0; j < 16; j++) begin
-      if ((j & 2) == 0) begin
-        level2_i[j] = 10'(level1_i[j]) + 10'(level1_i[j+2]);
-        level2_q[j] = 10'(level1_q[j]) + 10'(level1_q[j+2]);
-      end else begin
-        level2_i[j] = 10'(level1_i[j-2]) - 10'(level1_i[j]);
-        level2_q[j] = 10'(level1_q[j-2]) - 10'(level1_q[j]);
+    for (int g = 0; g < 4; g++) begin
+      for (int k = 0; k < 4; k += 2) begin
+        pair_i[g][k] = 11'(operand_i[g][k]) + 11'(operand_i[g][k+1]);
+        pair_q[g][k] = 11'(operand_q[g][k]) + 11'(operand_q[g][k+1]);
+        pair_i[g][k+1] = 11'(operand_i[g][k]) - 11'(operand_i[g][k+1]);
+        pair_q[g][k+1] = 11'(operand_q[g][k]) - 11'(operand_q[g][k+1]);
+      end
+    end
+  end
+
+  // butterflies on the high operand bit
+  logic signed [11:0] kernel_i [4][4];
+  logic signed [11:0] kernel_q [4][4];
+
+  always_comb begin
+    for (int g = 0; g < 4; g++) begin
+      for (int k = 0; k < 2; k++) begin
+        kernel_i[g][k] = 12'(pair_i[g][k]) + 12'(pair_i[g][k+2]);
+        kernel_q[g][k] = 12'(pair_q[g][k]) + 12'(pair_q[g][k+2]);
+        kernel_i[g][k+2] = 12'(pair_i[g][k]) - 12'(pair_i[g][k+2]);
+        kernel_q[g][k+2] = 12'(pair_q[g][k]) - 12'(pair_q[g][k+2]);
       end
     end
   end
 
   // register the first two levels
-  logic              stage1_clk;
-  logic              stage1_valid;
-  vector_tag_t       stage1_tag;
-  logic signed [9:0] stage1_i [16];
-  logic signed [9:0] stage1_q [16];
+  logic        stage1_clk;
+  vector_tag_t stage1_tag;
 
   clock_gate u_stage1_gate (
     .clk       (clk),
@@ -95,42 +115,13 @@ module wht_bank
     end
   end
 
+  // Keep the low ten bits only, as the first two levels of 8-bit chips fit in them.
   always_ff @(posedge stage1_clk) begin
     stage1_tag <= in_tag;
-    for (int j = 0; j < 16; j++) begin
-      stage1_i[j] <= level2_i[j];
-      stage1_q[j] <= level2_q[j];
-    end
-  end
-
-  // butterflies on index bit 2
-  logic signed [10:0] level3_i [16];
-  logic signed [10:0] level3_q [16];
-
-  always_comb begin
-    for (int j = 0; j < 16; j++) begin
-      if ((j & 4) == 0) begin
-        level3_i[j] = 11'(stage1_i[j]) + 11'(stage1_i[j+4]);
-        level3_q[j] = 11'(stage1_q[j]) + 11'(stage1_q[j+4]);
-      end else begin
-        level3_i[j] = 11'(stage1_i[j-4]) - 11'(stage1_i[j]);
-        level3_q[j] = 11'(stage1_q[j-4]) - 11'(stage1_q[j]);
-      end
-    end
-  end
-
-  // butterflies on index bit 3
-  logic signed [11:0] level4_i [16];
-  logic signed [11:0] level4_q [16];
-
-  always_comb begin
-    for (int j = 0; j < 16; j++) begin
-      if ((j & 8) == 0) begin
-        level4_i[j] = 12'(level3_i[j]) + 12'(level3_i[j+8]);
-        level4_q[j] = 12'(level3_q[j]) + 12'(level3_q[j+8]);
-      end else begin
-        level4_i[j] = 12'(level3_i[j-8]) - 12'(level3_i[j]);
-        level4_q[j] = 12'(level3_q[j-8]) - 12'(level3_q[j]);
+    for (int g = 0; g < 4; g++) begin
+      for (int m = 0; m < 4; m++) begin
+        stage1_i[4*g+m] <= 10'(kernel_i[g][m]);
+        stage1_q[4*g+m] <= 10'(kernel_q[g][m]);
       end
     end
   end
@@ -155,10 +146,16 @@ module wht_bank
 
   always_ff @(posedge stage2_clk) begin
     out_tag <= stage1_tag;
-    for (int b = 0; b < 16; b++) begin
-      out_data[24*b +: 12] <= level4_i[b];
-      out_data[24*b+12 +: 12] <= level4_q[b];
+    for (int g = 0; g < 4; g++) begin
+      for (int m = 0; m < 4; m++) begin
+        out_data[24*(g+4*m) +: 12] <= kernel_i[g][m];
+        out_data[24*(g+4*m)+12 +: 12] <= kernel_q[g][m];
+      end
     end
   end
+
+  // check the fixed phases that the sharing relies on
+  a_one_carrier: assert property (@(posedge clk) disable iff (!rst_n) !(take_a && take_b));
+  a_alternate_cycles: assert property (@(posedge clk) disable iff (!rst_n) !(take && stage1_valid));
 
 endmodule
