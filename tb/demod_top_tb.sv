@@ -847,6 +847,7 @@ module demod_top_tb;
     int          overruns;
     int          missing;
     real         rate;
+    logic [11:0] events;
 
     directory = {root, "/", name};
     load_case(directory, write_count, check_count, perf_start, perf_length);
@@ -901,15 +902,28 @@ module demod_top_tb;
     end
     $display("case %s: %0d end checks read", name, check_count);
 
-    // drops, overruns and an empty FIFO
+    // drops, overruns and the events that the counters imply
     drops = 0;
     overruns = 0;
+    events = '0;
     for (int c = 0; c < 4; c++) begin
       ahb_read(REG_DROP_COUNT + 12'(4 * c), value);
       drops += int'(value[15:0]);
+      events[8 + c] = value[15:0] != 0;
+      ahb_read(REG_DET_COUNT + 12'(4 * c), value);
+      events[4 + c] = value[15:0] != 0;
       ahb_read(car_addr(c, CAR_SMP_OVERRUNS), value);
       overruns += int'(value[15:0]);
+      for (int r = CAR_SMP_OVERRUNS; r <= CAR_STROBE_MISSING; r++) begin
+        ahb_read(car_addr(c, r), value);
+        if (value[15:0] != 0) events[c] = 1'b1;
+      end
     end
+    $display("case: events 0x%03x from the counters", events);
+    ahb_expect(REG_IRQ_STATUS, {20'h0, events}, "IRQ_STATUS against the event counters");
+    ahb_read(REG_IRQ_ENABLE, value);
+    fab_step();
+    if (ahb_irq !== |(events & value[11:0])) fail($sformatf("ahb_irq is %b with IRQ_ENABLE 0x%03x", ahb_irq, value));
     ahb_expect(REG_FIFO_LEVEL, 32'h0, "FIFO_LEVEL after the drain");
     if (dec_valid !== 1'b0) fail("dec_valid high after the drain");
     if (receive_length != 0) fail($sformatf("packet left open after %0d words", receive_length));
@@ -962,8 +976,7 @@ module demod_top_tb;
   endtask
 
   task automatic demod_reset_during_access(input bit write_access, input int delay);
-    logic [31:0] value;
-    int          attempts;
+    int attempts;
     $display("ahb_reset: rst_demod_n during a %s, %0d cycles into its data phase", write_access ? "write" : "read",
              delay);
     fab_step();
@@ -1125,7 +1138,6 @@ module demod_top_tb;
     logic [31:0] old_value;
     logic [31:0] new_value;
     logic [31:0] first_value;
-    logic [31:0] value;
     int          edges_left;
     int          probe;
     bit          completed;
@@ -1229,7 +1241,6 @@ module demod_top_tb;
   endtask
 
   task automatic test_ahb_reset();
-    logic [31:0] value;
     watchdog_limit = 400000;
     reset_both();
 
@@ -1328,7 +1339,7 @@ module demod_top_tb;
     if (ahb_irq !== 1'b0) fail("ahb_irq high after IRQ_STATUS was cleared");
     irq_watch = 1'b1;
 
-    // fabric reset alone, then a one-nanosecond pulse
+    // fabric reset alone, then a pulse shorter than a cycle
     $display("irq_reset: rst_fab_n alone with odd event counts");
     fab_step();
     #3.1 rst_fab_n = 1'b0;
@@ -1599,7 +1610,12 @@ module demod_top_tb;
     scan_en = 1'b0;
     test_mode = 1'b0;
     scan_in = 10'h0;
-    for (int c = 0; c < 4; c++) strobe_count[c] = 0;
+    for (int c = 0; c < 4; c++) begin
+      strobe_count[c] = 0;
+      strobe_left[c] = 0;
+      next_sample[c] = 0;
+      next_strobe[c] = 0;
+    end
     if (!$value$plusargs("test=%s", test)) test = "workload";
     if (!$value$plusargs("cases=%s", case_root)) case_root = "tests/cases/top";
     toggle_after_stall = $test$plusargs("toggle_after_stall");
