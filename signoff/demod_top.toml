@@ -126,3 +126,8 @@ scheme = "other"
 from = ["u_ahb.demod_ready", "u_ahb.fabric_ready"]
 modes = ["shift"]
 reason = "test mode bypasses the reset-state synchronizer, and while shifting every flop takes its scan input instead"
+
+# Mutants of the hardened partition are drawn and caught at its own level
+[[mutants.keep]]
+module = "carrier_demod"
+reason = "hardened partition, with its units, whose own bench and mutant check run at its level (signoff/carrier_demod.toml); the top draws from its own logic"
