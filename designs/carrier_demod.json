@@ -26,7 +26,7 @@
     "timescale": "1ns/1ps",
     "plusargs": ["+case=basic", "+case=limits", "+case=strobes", "+case=release", "+case=late",
                  "+case=pn_period", "+case=enable", "+test=overrun", "+test=reset",
-                 "+case=basic +interval=48 +workload"]
+                 "+case=basic +interval=48 +workload", "+case=chan", "+case=shifts"]
   },
   "spec": "doc/spec.rst",
   "model": "model/carrier.py",

@@ -195,7 +195,8 @@ Port                             Dir   Function
 Every partition port is registered inside the partition except ``clk_demod``, ``rst_n``, ``scan_en``, ``test_mode``
 and the read path: ``sb_rd_en`` and ``sb_rd_addr`` drive the SRAM directly and ``sb_rd_data`` comes from the flops that
 capture the SRAM outputs. A read presented in cycle ``t`` (that is, sampled at edge ``t + 1``) returns its word after
-edge ``t + 2``. Reading the SRAM that is being written returns an unspecified word, and the write is not disturbed.
+edge ``t + 2``. ``sb_rd_data`` is 0 from reset until the first read returns and changes only when a read returns.
+Reading the SRAM that is being written returns an unspecified word, and the write is not disturbed.
 
 A ``cfg_req`` while a previous access is still in its two cycles is served as well, so the top may issue one access a
 cycle. Configuration writes take effect in the cycle after ``cfg_ack``.

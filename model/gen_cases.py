@@ -16,7 +16,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from carrier import (LAG, REG_CHAN, REG_CTRL, REG_EL_THRESH, REG_FILTER, REG_FINGER, REG_LATE_RELEASES,
                      REG_PN_INIT_I, REG_PN_INIT_Q, REG_SLOTS_DONE, REG_SMP_OVERRUNS, REG_STATUS,
-                     REG_STROBE_EARLY, REG_STROBE_MISSING, CarrierModel, ModelAmbiguity)
+                     REG_STROBE_EARLY, REG_STROBE_MISSING, CarrierModel, ModelAmbiguity, wrap)
 from stimulus import SLOT_SAMPLES, ForwardLink, Path, pack_samples
 from timeline import (DRAIN_CYCLES, MARGIN, READ_CYCLES, FifoRun, PassClock, bench_releases,
                       settle_srams)
@@ -120,9 +120,32 @@ class CarrierCase:
         self.extra_checks = extra_checks
 
 
+class WatchedModel(CarrierModel):
+    """The partition model, also keeping what every finger saw at each channel update."""
+
+    def __init__(self, fingers):
+        super().__init__(fingers)
+        self.updates = []
+
+    def _update_fingers(self):
+        seen = []
+        for finger in self.fingers:
+            # estimates before the 16-bit saturation
+            wanted = []
+            for antenna in (0, 1):
+                for part in (0, 1):
+                    difference = wrap(finger.pilot[antenna][part] - finger.h[antenna][part], 18)
+                    wanted.append(finger.h[antenna][part] + (difference >> self.chan_shift))
+            early = sum(abs(value) for pair in finger.early for value in pair) & 0x7FFFF
+            late = sum(abs(value) for pair in finger.late for value in pair) & 0x7FFFF
+            seen.append({"enable": finger.enable, "wanted": wanted, "error": early - late, "loop": finger.loop})
+        super()._update_fingers()
+        self.updates.append((self.trace[-1][1], seen))
+
+
 def run_carrier_case(case, every_strobe_pn=False):
     samples, rows = sample_rows(case.link, case.count)
-    model = CarrierModel(FINGERS)
+    model = WatchedModel(FINGERS)
     for address, data in case.regs:
         model.write(address, data)
     model.run(rows, case.strobes, case.mid, every_strobe_pn)
@@ -271,9 +294,111 @@ def show_pn_period(case, model):
     raise AssertionError("no comparable slot")
 
 
+CHAN_DELAYS = (60, 200)
+CHAN_FINGERS = [60, 200, 61, 199, 59, 201, 120, 300]
+CHAN_DISCARDS = 4
+CHAN_DISCARD_CHIP = 558
+CHAN_IDLE = (2, 3, 5)
+CHAN_PN_INIT = (0x7FFF, 0x7FFF)
+
+
+def case_chan():
+    pn_start = 600
+    starts = [pn_start + 2 * CHAN_DISCARD_CHIP * n for n in range(CHAN_DISCARDS + 1)]
+    count = starts[-1] + 2 * 700 + LAG + 16
+
+    # two paths 70 chips apart with opposite phases, swapped between the antennas
+    ahead = np.exp(0.25j * np.pi)
+    behind = -ahead
+    antennas = [[Path(CHAN_DELAYS[0], ahead), Path(CHAN_DELAYS[1], behind)],
+                [Path(CHAN_DELAYS[0], behind), Path(CHAN_DELAYS[1], ahead)]]
+    link = ForwardLink(pn_start, starts, antennas, pn_init=CHAN_PN_INIT, amplitude=90, noise=1, seed=108)
+    regs = [(REG_PN_INIT_I, CHAN_PN_INIT[0]), (REG_PN_INIT_Q, CHAN_PN_INIT[1]), (REG_FILTER, filter_word(0, 8)),
+            (REG_EL_THRESH, 0)]
+    regs += [(REG_FINGER + k, finger_word(delay, k not in CHAN_IDLE)) for k, delay in enumerate(CHAN_FINGERS)]
+    regs.append((REG_CTRL, ENABLE | TRACK))
+
+    # every early strobe discards the slot inside its first pilot burst, so the sums carry over
+    strobes = [(pn_start, 2)] + [(start, 1) for start in starts[1:]]
+    return CarrierCase("chan", link, count, strobes, regs)
+
+
+def show_chan(model):
+    # the carried-over pilot sums drive both path fingers into the 16-bit limits, each lane both ways
+    if len(model.updates) != 1:
+        raise AssertionError("the chan case has %d channel updates, not one" % len(model.updates))
+    _, seen = model.updates[0]
+    for k, signs in ((0, (1, 1, -1, -1)), (1, (-1, -1, 1, 1))):
+        wanted = seen[k]["wanted"]
+        read = [value for pair in model.fingers[k].h for value in pair]
+        log("    finger %d estimates before saturation %s, read as %s" % (k, wanted, read))
+        for sign, value, estimate in zip(signs, wanted, read):
+            if sign * value <= 32767 or estimate != (32767 if sign > 0 else -32768):
+                raise AssertionError("finger %d does not saturate every lane of its estimate" % k)
+
+    # EL_THRESH 0 keeps loops of either sign where they are
+    loops = [finger.loop for finger in model.fingers if finger.enable]
+    log("    loops after the update with EL_THRESH 0: %s" % loops)
+    if not (min(loops) < 0 < max(loops)):
+        raise AssertionError("the chan case needs loops of both signs")
+    if any(finger.delay != delay for finger, delay in zip(model.fingers, CHAN_FINGERS)):
+        raise AssertionError("a delay moved with EL_THRESH 0")
+    if any(model.fingers[k].h != [[0, 0], [0, 0]] for k in CHAN_IDLE):
+        raise AssertionError("a disabled finger has an estimate")
+
+
+SHIFT_PLAN = [(560, 2), (1000, 1), (1250, 0), (1700, 3), (1900, 31)]
+SHIFT_CHAN = 3
+SHIFT_QUIT_CHIP = 1530
+SHIFT_QUIT_FINGER = 0
+SHIFT_IDLE = (1, 4)
+
+
+def case_shifts():
+    pn_start = 600
+    count = pn_start + 2 * 2047 + LAG + 16
+    link = ForwardLink(pn_start, [pn_start], channel(18, BASIC_DELAYS), amplitude=8, noise=2, seed=109)
+    regs = [(REG_FILTER, filter_word(SHIFT_CHAN, SHIFT_PLAN[0][1])), (REG_EL_THRESH, 1)]
+    regs += [(REG_FINGER + k, finger_word(delay, k not in SHIFT_IDLE)) for k, delay in enumerate(BASIC_FINGERS)]
+    regs.append((REG_CTRL, ENABLE | TRACK))
+
+    # a new COMB_SHIFT from each planned chip, and one finger leaves inside the second pilot burst
+    mid = [(pn_start + 2 * chip + LAG - 1, REG_FILTER, filter_word(SHIFT_CHAN, shift))
+           for chip, shift in SHIFT_PLAN[1:]]
+    mid.append((pn_start + 2 * SHIFT_QUIT_CHIP + LAG - 1, REG_FINGER + SHIFT_QUIT_FINGER,
+                finger_word(BASIC_FINGERS[SHIFT_QUIT_FINGER], False)))
+    return CarrierCase("shifts", link, count, [(pn_start, 2)], regs, mid=mid)
+
+
+def show_shifts(model):
+    if len(model.slots) != 1:
+        raise AssertionError("the shifts case announces %d slots, not one" % len(model.slots))
+    chips = model.slots[0].chips
+
+    # every shift needs chips that neither saturate nor round to 0
+    ends = [chip for chip, _ in SHIFT_PLAN[1:]] + [len(chips)]
+    for (first, shift), end in zip(SHIFT_PLAN, ends):
+        values = [value for chip in chips[first:end] for value in chip]
+        inside = sum(1 for value in values if value not in (0, -128, 127))
+        log("    COMB_SHIFT %2d over chips %4d to %4d: %d of %d values inside the 8-bit range and not 0"
+            % (shift, first, end - 1, inside, len(values)))
+        if shift < 24 and inside < 200:
+            raise AssertionError("too few chips show the rounding at COMB_SHIFT %d" % shift)
+        if shift >= 24 and any(values):
+            raise AssertionError("COMB_SHIFT %d leaves nonzero chips" % shift)
+
+    # the finger that left keeps its loop, though its partial sums would step it
+    _, seen = model.updates[-1]
+    quit_finger = seen[SHIFT_QUIT_FINGER]
+    log("    finger %d left inside the burst with an early-late difference of %d"
+        % (SHIFT_QUIT_FINGER, quit_finger["error"]))
+    if quit_finger["enable"] or abs(quit_finger["loop"] + quit_finger["error"]) < model.el_thresh:
+        raise AssertionError("the finger that left would not step if it were updated")
+
+
 def carrier_cases():
     return [case_basic(), case_limits(), case_strobes(), release_case("release", 0, 14),
-            release_case("late", 1000, 17), case_pn_period(), case_enable()]
+            release_case("late", 1000, 17), case_pn_period(), case_enable(), case_chan(), case_shifts()]
 
 
 def write_carrier_cases(root, names):
@@ -290,6 +415,10 @@ def write_carrier_cases(root, names):
                 raise AssertionError("the limits case does not push the loop against both limits")
         if case.name == "pn_period":
             show_pn_period(case, model)
+        if case.name == "chan":
+            show_chan(model)
+        if case.name == "shifts":
+            show_shifts(model)
 
 
 # top cases

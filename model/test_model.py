@@ -11,7 +11,7 @@ import numpy as np
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from carrier import (DELAY_MAX, DELAY_MIN, PN_PERIOD, PN_TAPS_I, PN_TAPS_Q, REG_CTRL, REG_FILTER, REG_FINGER,
-                     CarrierModel, ModelAmbiguity, PnGenerator, Slot, pn_bits)
+                     CarrierModel, ModelAmbiguity, PnGenerator, Slot, pn_bits, saturate)
 from stimulus import ForwardLink, Path
 from top import HADAMARD16, HADAMARD4, VECTORS, cover_energy, decover, transform, walsh
 
@@ -168,6 +168,96 @@ def test_slot_packing():
     word = slot.words()[1]
     expect(word & 0xFFFF == (4 | ((-4) & 0xFF) << 8), "lane 0 of word 1")
     expect((word >> 48) & 0xFF == 7, "lane 3 I of word 1")
+
+
+def estimate_after(pilot, estimate, shift):
+    model = CarrierModel(8)
+    model.chan_shift = shift
+    finger = model.fingers[0]
+    finger.enable = True
+    finger.h = [estimate[0:2], estimate[2:4]]
+    finger.pilot = [pilot[0:2], pilot[2:4]]
+    model._update_fingers()
+    return [value for pair in finger.h for value in pair]
+
+
+def check_estimate(pilot, estimate, shift, expected):
+    result = estimate_after(list(pilot), list(estimate), shift)
+    expect(result == expected, "estimate %s, expected %s" % (result, expected))
+
+
+def test_estimate_saturates():
+    check_estimate((45000, -45000, 40000, 100), (0, 0, 32767, 0), 0, [32767, -32768, 32767, 100])
+    check_estimate((65535, -65536, 65535, 1000), (30000, -30000, -32768, 900), 2, [32767, -32768, -8193, 925])
+
+
+def test_estimate_wrap_rejected():
+    expect_failure(check_estimate, (45000, 0, 0, 0), (0, 0, 0, 0), 0, [45000 - 65536, 0, 0, 0])
+
+
+def delays_after_update(threshold):
+    # fingers 0 to 2 see an early-late difference of -700, +700 and 0
+    model = CarrierModel(8)
+    model.el_thresh = threshold
+    model.track_enable = True
+    for k, error in enumerate((-700, 700, 0)):
+        finger = model.fingers[k]
+        finger.enable = True
+        finger.delay = 100
+        finger.early[0][0] = max(error, 0)
+        finger.late[0][0] = max(-error, 0)
+    model._update_fingers()
+    return [finger.delay for finger in model.fingers[:3]]
+
+
+def check_delays_kept(threshold):
+    delays = delays_after_update(threshold)
+    expect(delays == [100, 100, 100], "EL_THRESH %d moved the delays to %s" % (threshold, delays))
+
+
+def test_zero_threshold_never_steps():
+    check_delays_kept(0)
+    expect(delays_after_update(1) == [101, 99, 100], "EL_THRESH 1 steps %s" % delays_after_update(1))
+
+
+def test_nonzero_threshold_steps():
+    expect_failure(check_delays_kept, 1)
+
+
+def combined_chips(shift, chips=400):
+    # one finger with fixed weights (3, -2) on a constant sample, before the first channel update
+    start = 600
+    model = CarrierModel(8)
+    model.write(REG_FILTER, shift << 8)
+    model.write(REG_FINGER, 5 << 16 | 1)
+    model.write(REG_CTRL, 1)
+    model.fingers[0].h = [[3 * 64, -2 * 64], [0, 0]]
+    model.run([(7, -3, 0, 0)] * (start + 2 * chips + 508 + 2), [(start, 2)])
+    return model.unfinished.chips[:chips]
+
+
+def check_rounding(shift, half_step):
+    bits_i = pn_bits(PN_TAPS_I, 1, 400)
+    bits_q = pn_bits(PN_TAPS_Q, 1, 400)
+    for chip, (value_i, value_q) in enumerate(combined_chips(shift)):
+        sign_i = 1 - 2 * bits_i[chip]
+        sign_q = 1 - 2 * bits_q[chip]
+        y_i = 7 * sign_i - 3 * sign_q
+        y_q = -3 * sign_i - 7 * sign_q
+        z_i = 3 * y_i - 2 * y_q
+        z_q = 3 * y_q + 2 * y_i
+        expected = (saturate((z_i + half_step) >> shift, 8), saturate((z_q + half_step) >> shift, 8))
+        expect((value_i, value_q) == expected, "COMB_SHIFT %d chip %d: %s, expected %s"
+               % (shift, chip, (value_i, value_q), expected))
+
+
+def test_combined_rounding():
+    for shift in (0, 1, 2, 3, 7):
+        check_rounding(shift, 1 << (shift - 1) if shift else 0)
+
+
+def test_rounding_without_half_step_rejected():
+    expect_failure(check_rounding, 2, 0)
 
 
 def strobe_run(strobes, count):

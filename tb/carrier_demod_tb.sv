@@ -189,6 +189,8 @@ module carrier_demod_tb;
   bit         word_check_valid [4];
   int         word_check_slot [4];
   int         word_check_index [4];
+  int         word_check_reset [4];
+  logic [63:0] word_returned = '0;
   int         slot_mismatches = 0;
   int         announced = 0;
   bit         sram_next = 1'b0;
@@ -283,6 +285,15 @@ module carrier_demod_tb;
     int slot = int'((cycle + 2) % 4);
     int index;
     int word;
+    bit returning;
+
+    // sb_rd_data changes only when a read returns, and reset clears it
+    returning = word_check_valid[slot] && word_check_reset[slot] == reset_count && rst_n;
+    if (rst_n && !returning && sb_rd_data != word_returned)
+      fail($sformatf("sb_rd_data changed from 0x%016h to 0x%016h with no read returning", word_returned,
+                     sb_rd_data));
+    if (returning)
+      word_returned = sb_rd_data;
 
     if (!word_check_valid[slot])
       return;
@@ -349,6 +360,11 @@ module carrier_demod_tb;
         fail("sb_slot_ready high during reset");
       if (stat_event)
         fail("stat_event high during reset");
+      if (cfg_rdata != '0)
+        fail($sformatf("cfg_rdata 0x%08h during reset", cfg_rdata));
+      if (sb_rd_data != '0)
+        fail($sformatf("sb_rd_data 0x%016h during reset", sb_rd_data));
+      word_returned = '0;
       slot_ready_last = 1'b0;
       return;
     end
@@ -427,6 +443,7 @@ module carrier_demod_tb;
       word_check_valid[slot] = 1'b1;
       word_check_slot[slot] = job.slot;
       word_check_index[slot] = word;
+      word_check_reset[slot] = reset_count;
       if (word == SLOT_WORDS - 1)
         void'(read_jobs.pop_front());
     end
@@ -780,6 +797,7 @@ module carrier_demod_tb;
     localparam int BurstFirst = 560;
     localparam int BurstLength = 64;
     localparam int EarlyBoundary = 700;
+    localparam int QuietFirst = 1000;
     longint      sample_at [Count];
     longint      at;
     logic [31:0] value;
@@ -793,19 +811,23 @@ module carrier_demod_tb;
     enable_fingers(20);
     wait_cfg_idle();
 
-    // plan a nominal stream with one burst of back-to-back samples
+    // plan a nominal stream with two bursts of back-to-back samples
     at = cycle + Interval + 8;
     for (int w = 0; w < Count; w++) begin
       sample_at[w] = at;
       sample_plan[at] = $urandom;
-      at += (w >= BurstFirst && w < BurstFirst + BurstLength - 1) ? 1 : Interval;
+      if ((w >= BurstFirst && w < BurstFirst + BurstLength - 1) ||
+          (w >= QuietFirst && w < QuietFirst + BurstLength - 1))
+        at += 1;
+      else
+        at += Interval;
     end
     strobe_plan[sample_at[3] + Interval / 2] = 1'b1;
     strobe_plan[sample_at[3] + Interval / 2 + 1] = 1'b1;
     strobe_plan[sample_at[EarlyBoundary - 1] + Interval / 2] = 1'b1;
     cycle_limit = sample_at[Count - 1] + 20000;
-    $display("overrun: %0d samples every %0d cycles, samples %0d to %0d back to back", Count, Interval, BurstFirst,
-             BurstFirst + BurstLength - 1);
+    $display("overrun: %0d samples every %0d cycles, samples %0d to %0d and %0d to %0d back to back", Count, Interval,
+             BurstFirst, BurstFirst + BurstLength - 1, QuietFirst, QuietFirst + BurstLength - 1);
 
     // poll the counter through the burst
     for (longint c = sample_at[BurstFirst] - 4; c < sample_at[BurstFirst + BurstLength - 1] + 8; c += 5)
@@ -830,6 +852,17 @@ module carrier_demod_tb;
       fail($sformatf("%0d samples lost, more than the free buffer cycles allow", overruns));
     if (events != overruns)
       fail($sformatf("%0d stat_event pulses for %0d lost samples", events, overruns));
+
+    // disabled fingers leave the buffer port free, so the second burst loses nothing
+    for (int k = 0; k < FINGERS; k++)
+      cfg_write(REG_FINGER + 8'(k), 32'h0001_0000);
+    wait_cfg_idle();
+    if (cycle + 2000 > sample_at[QuietFirst])
+      fail("the fingers were disabled too close to the second burst");
+    wait_cycle(sample_at[QuietFirst + BurstLength - 1] + 200);
+    cfg_expect(REG_SMP_OVERRUNS, overruns, 32'hFFFF);
+    wait_cfg_idle();
+    $display("cycle %0d: second burst sent with every finger disabled", cycle);
 
     // the engine must recover and meet the early strobe
     wait_cycle(sample_at[Count - 1] + 600);
