@@ -6,8 +6,8 @@ JOBS         ?= 8
 SIGNOFF      ?= signoff
 BUILD        := build
 
-.PHONY: all test ci views cases model-test bench bench-carrier bench-top mutants mutants-carrier mutants-top \
-        coverage early early-carrier early-top banned-check-test signoff clean
+.PHONY: all test ci views cases cases-check model-test bench bench-carrier bench-top mutants mutants-carrier mutants-top \
+        coverage early early-carrier early-top banned-check-test floorplan-check clean
 
 all: test
 
@@ -23,6 +23,14 @@ $(BUILD)/views/.done: scripts/restricted_views.py scripts/banned_cells.txt
 
 cases:
 	$(PYTHON) model/gen_cases.py --out tests/cases
+
+# Regenerate the cases elsewhere and compare them with the committed ones
+cases-check:
+	rm -rf $(BUILD)/cases-check
+	$(PYTHON) model/gen_cases.py --out $(BUILD)/cases-check
+	diff -r $(BUILD)/cases-check/carrier tests/cases/carrier
+	diff -r $(BUILD)/cases-check/top tests/cases/top
+	@echo "ok: committed cases equal the generator's output"
 
 model-test:
 	$(PYTHON) model/test_model.py
@@ -40,14 +48,21 @@ bench-top:
 mutants: mutants-carrier mutants-top
 
 mutants-carrier:
-	$(SIGNOFF) run signoff/carrier_demod.toml --only mutants --out $(BUILD)/signoff/carrier_demod.mutants -j $(JOBS)
+	$(SIGNOFF) run signoff/carrier_demod.toml --only mutants,coverage --out $(BUILD)/signoff/carrier_demod.mutants -j $(JOBS)
 
 mutants-top:
-	$(SIGNOFF) run signoff/demod_top.toml --only mutants --out $(BUILD)/signoff/demod_top.mutants -j $(JOBS)
+	$(SIGNOFF) run signoff/demod_top.toml --only mutants,coverage --out $(BUILD)/signoff/demod_top.mutants -j $(JOBS)
 
-coverage:
-	$(SIGNOFF) run signoff/carrier_demod.toml --only coverage --out $(BUILD)/signoff/carrier_demod.coverage -j $(JOBS)
-	$(SIGNOFF) run signoff/demod_top.toml --only coverage --out $(BUILD)/signoff/demod_top.coverage -j $(JOBS)
+# Constraints and taps before routing: the partition on its global placement, the top on its synthesized netlist
+early: early-carrier early-top
+
+early-carrier: flow-ci
+	$(SIGNOFF) run signoff/carrier_demod.toml --early $(BUILD)/carrier_demod/results/ihp-sg13g2/carrier_demod/base/3_3_place_gp.odb \
+	  --out $(BUILD)/signoff/carrier_demod.early -j $(JOBS)
+
+early-top: demod_top-synth
+	$(SIGNOFF) run signoff/demod_top.toml --early $(BUILD)/demod_top/results/ihp-sg13g2/demod_top/base/1_2_yosys.v \
+	  --out $(BUILD)/signoff/demod_top.early -j $(JOBS)
 
 # Own checks
 
@@ -58,6 +73,14 @@ banned-check-test:
 	else echo "ok: banned-cell check failed as it must"; fi
 
 include flow/flow.mk
+include tests/four_state/four_state.mk
+
+# Everything that CI runs, in order of cost
+ci: views banned-check-test model-test cases-check bench early four-state
+	$(MAKE) -j 2 mutants-carrier mutants-top JOBS=7
+	@echo "ci: all steps passed"
+
+test: ci
 
 clean:
 	rm -rf $(BUILD)/signoff $(BUILD)/carrier_demod $(BUILD)/demod_top

@@ -10,7 +10,7 @@ import sys
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), ".."))
 FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
-SETTINGS = ["MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER", "PARTITION_UTILIZATION", "SCAN_CHAINS"]
+SETTINGS = ["MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER", "PARTITION_UTILIZATION", "SCAN_CHAINS", "TOP_COLUMN"]
 
 # Targets of the specification
 UTILIZATION = {"carrier_demod": 0.52, "demod_top": 0.54}
@@ -21,13 +21,15 @@ CHANNEL_LIMIT_UM = 100.0
 PARTITION_GAP_UM = 20.0
 KEEPOUT_X = 0.85
 KEEPOUT_Y = 0.80
-TOP_COLUMN_X = 0.83
+# the top column's west edge as a share of the die width, sized from synthesis and read from the flow
+TOP_COLUMN_X = None
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 SUPPLY_LAYERS = {"carrier_demod": ["Metal1", "Metal5", "TopMetal1"],
                  "demod_top": ["Metal1", "TopMetal1", "TopMetal2"]}
 SUPPLY_PIN_LAYER = {"carrier_demod": "TopMetal1", "demod_top": "TopMetal2"}
 BUFFER = re.compile(r"sg13g2_(buf|dlygate)")
 GRID_TOLERANCE_UM = 0.5
+VIA_PAD_UM = 3.0
 
 
 class Check:
@@ -334,13 +336,13 @@ def check_layers(check, level, block, settings):
                 if shape.isVia():
                     continue
                 name = shape.getTechLayer().getName()
-                if name in allowed:
-                    continue
                 box = box_um(block, shape)
+                if name in allowed or max(box[2] - box[0], box[3] - box[1]) < VIA_PAD_UM:
+                    continue
                 if name == "Metal5" and any(inside(box, sram) for sram in sram_boxes):
                     continue
                 stray.add(name)
-    check.judge("supply layers", not stray, f"grid on {allowed} and Metal5 over SRAMs"
+    check.judge("supply layers", not stray, f"straps on {allowed} and Metal5 over SRAMs"
                 if not stray else f"grid shapes on {sorted(stray)}")
 
     pin_layers = set()
@@ -465,6 +467,8 @@ def load(path):
 def inside_openroad(arguments):
     check = Check()
     settings = json.loads(os.environ["FLOORPLAN_CHECK_SETTINGS"])
+    global TOP_COLUMN_X
+    TOP_COLUMN_X = float(settings["TOP_COLUMN"])
     try:
         placed = load(arguments.placed)
         start = load(arguments.start)

@@ -1,0 +1,39 @@
+# Demodulator top
+
+CONFIG_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+DESIGN_JSON = $(CONFIG_DIR)/../../design.json
+# The partition's RTL is read for its ports, so its slot-buffer SRAM must be known here too
+SRAM_MACROS = RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+
+# placed partition abstract
+PARTITION_RESULTS = $(CONFIG_DIR)/../../build/carrier_demod/results/ihp-sg13g2/carrier_demod/base
+BLOCK_LEFS = $(PARTITION_RESULTS)/carrier_demod.lef
+BLOCK_SLOW_LIBS = $(PARTITION_RESULTS)/carrier_demod_slow.lib
+BLOCK_FAST_LIBS = $(PARTITION_RESULTS)/carrier_demod_fast.lib
+include $(CONFIG_DIR)/../common.mk
+
+export DESIGN_NAME = demod_top
+export SYNTH_BLACKBOXES = carrier_demod
+export FUNC_SDC = $(PROJECT_ROOT)/constraints/demod_top.func.sdc
+export SDC_FILE = $(CONFIG_DIR)/flow.sdc
+export FLOW_SDC = $(SDC_FILE)
+
+# floorplan
+export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/top_floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/top_macros.tcl
+export IO_CONSTRAINTS = $(FLOW_SCRIPTS)/top_pins.tcl
+export TAPCELL_TCL = $(FLOW_SCRIPTS)/cut_rows.tcl
+export ROW_HALO = 0 10.5
+export PDN_TCL = $(FLOW_SCRIPTS)/top_pdn.tcl
+export IO_PLACER_H = Metal3 Metal5
+export IO_PLACER_V = Metal2 Metal4
+export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
+
+# placement
+# The top column is fuller than its 54% target until it is resized to the top's synthesis. The target density must
+# lie above its utilization, or global placement pushes cells into the channels and the keep-out.
+export PLACE_DENSITY = 0.85
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/connect_supplies.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/connect_supplies.tcl
+export SCAN_CHAINS = clk_demod:scan_in[8]:scan_out[8] clk_fab:scan_in[9]:scan_out[9]
