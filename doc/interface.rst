@@ -54,16 +54,16 @@ Slot strobes
 the 32,768-chip short-PN period. The strobe passes two registers on its way to the partition, so the partition
 numbers chips from the first sample that arrives three or more cycles after the first cycle of the strobe.
 
-================================ ===============================================================================
-Case                             Outcome
-================================ ===============================================================================
-before the first PN-period strobe the partition does not combine and announces no slot
-strobe on time (after chip 2047)  new slot, no count
-strobe early (before chip 2047)   the unfinished slot is discarded, ``STROBE_EARLY`` counts one, new slot
-strobe late or missing            a new slot starts after chip 2047 anyway, ``STROBE_MISSING`` counts one
-two strobes before the first is   the later one is used
+=================================== ============================================================================
+Case                                Outcome
+=================================== ============================================================================
+before the first PN-period strobe   the partition does not combine and announces no slot
+strobe on time (after chip 2047)    new slot, no count
+strobe early (before chip 2047)     the unfinished slot is discarded, ``STROBE_EARLY`` counts one, new slot
+strobe late or missing              a new slot starts after chip 2047 anyway, ``STROBE_MISSING`` counts one
+two strobes before the first is     the later one is used
 reached
-================================ ===============================================================================
+=================================== ============================================================================
 
 Decoder stream
 --------------
@@ -168,29 +168,29 @@ under test take effect from the next entry that the scheduler chooses.
 Partition ports
 ---------------
 
-================================ ===== ============================================================================
-Port                             Dir   Function
-================================ ===== ============================================================================
-``clk_demod``                    in    clock
-``rst_n``                        in    the top's synchronized demod reset
-``smp_valid``, ``smp_data[31:0]`` in   sample stream
-``slot_start``                   in    slot start from the top, width as ``slot_strobe``
-``cfg_req``                      in    register access request, one cycle
-``cfg_we``                       in    write
-``cfg_addr[7:0]``                in    register word address
-``cfg_wdata[31:0]``              in    write data
-``cfg_ack``                      out   one-cycle acknowledge, exactly two cycles after ``cfg_req``
-``cfg_rdata[31:0]``              out   read data, valid with ``cfg_ack``
-``sb_rd_en``                     in    slot-buffer read
-``sb_rd_addr[9:0]``              in    [9] SRAM, [8:0] word
-``sb_rd_data[63:0]``             out   read word, in the second cycle after the read is presented
-``sb_slot_ready``                out   one-cycle pulse: a slot is complete
-``sb_release``                   in    one-cycle pulse: the top gives back the earliest announced SRAM
-``stat_event``                   out   one-cycle pulse whenever an error counter of the partition counts
-``scan_en``, ``test_mode``       in    test
-``scan_in[1:0]``                 in    scan chain inputs
-``scan_out[1:0]``                out   scan chain outputs
-================================ ===== ============================================================================
+================================= === =================================================================
+Port                              Dir Function
+================================= === =================================================================
+``clk_demod``                     in  clock
+``rst_n``                         in  the top's synchronized demod reset
+``smp_valid``, ``smp_data[31:0]`` in  sample stream
+``slot_start``                    in  slot start from the top, width as ``slot_strobe``
+``cfg_req``                       in  register access request, one cycle
+``cfg_we``                        in  write
+``cfg_addr[7:0]``                 in  register word address
+``cfg_wdata[31:0]``               in  write data
+``cfg_ack``                       out one-cycle acknowledge, exactly two cycles after ``cfg_req``
+``cfg_rdata[31:0]``               out read data, valid with ``cfg_ack``
+``sb_rd_en``                      in  slot-buffer read
+``sb_rd_addr[9:0]``               in  [9] SRAM, [8:0] word
+``sb_rd_data[63:0]``              out read word, in the second cycle after the read is presented
+``sb_slot_ready``                 out one-cycle pulse: a slot is complete
+``sb_release``                    in  one-cycle pulse: the top gives back the earliest announced SRAM
+``stat_event``                    out one-cycle pulse whenever an error counter of the partition counts
+``scan_en``, ``test_mode``        in  test
+``scan_in[1:0]``                  in  scan chain inputs
+``scan_out[1:0]``                 out scan chain outputs
+================================= === =================================================================
 
 Every partition port is registered inside the partition except ``clk_demod``, ``rst_n``, ``scan_en``, ``test_mode``
 and the read path: ``sb_rd_en`` and ``sb_rd_addr`` drive the SRAM directly and ``sb_rd_data`` comes from the flops that

@@ -258,3 +258,66 @@ Each partition has two ``clk_demod`` chains. The top has one ``clk_demod`` chain
 ``scan_in[2c]`` and ``scan_in[2c+1]`` feed partition ``c``, ``scan_in[8]`` the top's demod chain and ``scan_in[9]``
 its fabric chain. Scan ports are declared in the RTL with outputs tied low until insertion. Clock gates are
 ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, with the scan enable on ``scan_en``.
+
+Latency budget
+--------------
+
+The read-to-energy path is the plan's, with no register added. Cycle 0 is the edge at which the slot reader's address
+register issues the last word of a vector.
+
+===== ==========================================================
+Cycle Register
+===== ==========================================================
+1     slot-buffer SRAM read (address sampled)
+2     ``A_DOUT`` capture flop beside the SRAM, drives ``sb_rd_data``
+3     the word's place in the carrier's gather register
+4     butterfly levels 1 and 2, behind the 2:1 carrier select
+5     butterfly levels 3 and 4
+6     4-point cover pass (``P``)
+7     energy register (``E``)
+8     threshold compare and next-pair choice
+===== ==========================================================
+
+The first word of a vector is issued three cycles earlier, so it reaches the energy register after 10 cycles, and the
+two cycles left of the bound of 12 are the margin for a repeater stage that placement may need. A bank's butterfly
+levels 1 and 2 and levels 3 and 4 share one set of four 4-point kernels, since a bank takes a vector only every other
+cycle. A detection flushes the carrier's reads in flight by a generation number, which costs that carrier two vectors.
+
+Floorplan
+---------
+
+The die is a 1.3:1 rectangle. Its size follows from the first synthesis, at 52% starting utilization in the
+partitions (standard cells and SRAMs over the core) and 54% in the top column (the top's own cells and SRAMs over the
+column less the keep-out).
+
+============================== =============================================================================
+Region                         Content
+============================== =============================================================================
+keep-out                       x above 0.85 W, y above 0.80 H: no cells, no routing below TopMetal2
+top column                     x above 0.78 W less the keep-out: the top's logic and its two SRAMs
+partition column               four partitions, carrier 0 in the south, all R0, 20 um apart, 40 um channel
+                               to the top column
+west strip                     30 um along the west edge for the sample port buffers
+============================== =============================================================================
+
+The plan's first cut put the top column at 0.83 W for a top of about 15,000 cells. The top synthesizes to 29,420
+cells without the mapper's buffers, and its cells and SRAMs need about 0.22 W of the die at 54%, so the column starts
+at 0.78 W. The partitions are made narrower and taller to keep the die at 1.3:1.
+
+Each partition has its three SRAMs in a row along its north edge, R0 with their pins facing south into the logic, the
+sample buffer at the west end and the slot buffers at the east end. Its sample pins are on its west edge and every
+other pin is in the lowest 150 um of its east edge, where the partition faces the top column below the keep-out.
+
+Partitions route on Metal1 to Metal5, with their supply grid on Metal5 and TopMetal1 and supply pins on TopMetal1;
+Metal5 straps cross the SRAMs' Metal4 supply pins. The top routes signals on Metal1 to Metal5, with its grid on
+TopMetal1 over the top column and the channels and on TopMetal2 everywhere, the keep-out included, where it joins the
+partitions' TopMetal1 pins. The static IR-drop limit of 3% per rail is shared as 2.0% inside a partition and 1.0% at
+the top, because the drops add.
+
+Clocking
+--------
+
+The partition's clock tree is budgeted at 3.0 ns of insertion at the slow corner, with its SRAMs clocked about 0.5 ns
+ahead of the registers around them, which helps both the ``A_DOUT`` capture path and the SRAM input hold. The top's
+tree is balanced to the latency that the partition's timing views give, and each view is written in a session of its
+own so that the fast view keeps the fast delays.

@@ -29,6 +29,8 @@ SUPPLY_LAYERS = {"carrier_demod": ["Metal1", "Metal5", "TopMetal1"],
 SUPPLY_PIN_LAYER = {"carrier_demod": "TopMetal1", "demod_top": "TopMetal2"}
 BUFFER = re.compile(r"sg13g2_(buf|dlygate)")
 GRID_TOLERANCE_UM = 0.5
+# pins snap to their track, a few nanometres either side of a computed region edge
+PIN_TOLERANCE_UM = 0.01
 VIA_PAD_UM = 3.0
 
 
@@ -222,7 +224,7 @@ def check_pins(check, level, block):
             continue
         for layer, box in boxes:
             along = (box[1], box[3]) if side in ("west", "east") else (box[0], box[2])
-            if side not in pin_side(die, box) or along[0] < low - 1e-3 or along[1] > high + 1e-3:
+            if side not in pin_side(die, box) or along[0] < low - PIN_TOLERANCE_UM or along[1] > high + PIN_TOLERANCE_UM:
                 wrong.append(f"{bterm.getName()} at {box}, wanted {side} {low:.1f}..{high:.1f}")
             if layer not in SIGNAL_LAYERS:
                 wrong.append(f"{bterm.getName()} on {layer}")

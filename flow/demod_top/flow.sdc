@@ -12,4 +12,9 @@ if {[llength [get_cells -quiet -filter "ref_name =~ sg13g2_sdf*" *]] > 0} {
   # its tree spends no part of the period and the timing views give its pin no setup arc.
   set_input_delay {*}[at_mean_arrival clk_demod] 0.0 [get_ports scan_en]
   set_false_path -setup -from [get_ports scan_en]
+
+  # Scan ports carry data only while shifting at 20 MHz, so the flow keeps their hold checks and leaves setup to the
+  # shift mode's own constraints
+  set_false_path -setup -from [get_ports scan_in*]
+  set_false_path -setup -to [get_ports scan_out*]
 }
