@@ -48,19 +48,20 @@ module wht_bank
   logic signed [9:0] stage1_i [16];
   logic signed [9:0] stage1_q [16];
 
-  // select chip groups {4g..4g+3} or stage groups {g, g+4, g+8, g+12}
+  // Select chip groups {4g..4g+3} or stage groups {g, g+4, g+8, g+12}. The select is the local stage1_valid
+  // register rather than take, which arrives late from the scheduler and would drive all 320 selects.
   logic signed [9:0] operand_i [4][4];
   logic signed [9:0] operand_q [4][4];
 
   always_comb begin
     for (int g = 0; g < 4; g++) begin
       for (int k = 0; k < 4; k++) begin
-        if (take) begin
-          operand_i[g][k] = 10'(chip_i[4*g+k]);
-          operand_q[g][k] = 10'(chip_q[4*g+k]);
-        end else begin
+        if (stage1_valid) begin
           operand_i[g][k] = stage1_i[g+4*k];
           operand_q[g][k] = stage1_q[g+4*k];
+        end else begin
+          operand_i[g][k] = 10'(chip_i[4*g+k]);
+          operand_q[g][k] = 10'(chip_q[4*g+k]);
         end
       end
     end
