@@ -294,15 +294,16 @@ column less the keep-out).
 Region                         Content
 ============================== =============================================================================
 keep-out                       x above 0.85 W, y above 0.80 H: no cells, no routing below TopMetal2
-top column                     x above 0.78 W less the keep-out: the top's logic and its two SRAMs
+top column                     x above 0.77 W less the keep-out: the top's logic and its two SRAMs
 partition column               four partitions, carrier 0 in the south, all R0, 20 um apart, 40 um channel
                                to the top column
 west strip                     30 um along the west edge for the sample port buffers
 ============================== =============================================================================
 
-The plan's first cut put the top column at 0.83 W for a top of about 15,000 cells. The top synthesizes to 29,420
-cells without the mapper's buffers, and its cells and SRAMs need about 0.22 W of the die at 54%, so the column starts
-at 0.78 W. The partitions are made narrower and taller to keep the die at 1.3:1.
+The plan's first cut put the top column at 0.83 W for a top of about 15,000 cells. The top synthesizes to 29,688
+cells without the mapper's buffers, and after scan replacement its cells and SRAMs need about 0.23 W of the die at
+54%, so the column starts at 0.77 W (718 um). The partitions are made narrower and taller (2,320 x 571 um of core)
+to keep the die at 1.3:1, which gives a die of 3,120.5 x 2,400.3 um.
 
 Each partition has its three SRAMs in a row along its north edge, R0 with their pins facing south into the logic, the
 sample buffer at the west end and the slot buffers at the east end. Its sample pins are on its west edge and every

@@ -44,7 +44,7 @@ export ABC_CLOCK_PERIOD_IN_PS = 8477
 # floorplan: starting utilization, die shape, top column and keep-out as fractions of the die, gaps in um
 export PARTITION_UTILIZATION = 52
 export DIE_ASPECT = 1.3
-export TOP_COLUMN = 0.78
+export TOP_COLUMN = 0.77
 export PARTITION_GAP = 20
 export CHANNEL_WIDTH = 40
 export WEST_STRIP = 30

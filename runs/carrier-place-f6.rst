@@ -1,17 +1,17 @@
 carrier-place-f6: partition placement at FINGERS = 6
 =====================================================
 
-The partition was placed with ``FINGERS`` = 6 (run synth-1) in the shape that the top column of run top-place-2
-gives it.
+The partition was placed with ``FINGERS`` = 6 (run synth-1) in the shape that the top column of run top-place-3
+gives it (the same partition serves runs top-place-3 and top-place-4).
 
 ::
 
-    cells 16353
-    cell_area_um2 332148
+    cells 16354
+    cell_area_um2 332111
     macro_area_um2 379925
-    core_um 2335.68 567.00
+    core_um 2319.84 570.78
     utilization 0.538
-    setup_wns_slow 0.573
+    setup_wns_slow 0.524
     setup_tns_slow 0.000
     hold_wns_fast -0.227
 
