@@ -4,11 +4,12 @@ design = "designs/carrier_demod.json"
 
 [vars]
 build = "build/carrier_demod"
+results = "build/carrier_demod/results/ihp-sg13g2/carrier_demod/base"
 
 [files]
-synth = "$build/synth.v"
-odb = "$build/final.odb"
-gds = "$build/final.gds"
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -4,12 +4,13 @@ design = "design.json"
 
 [vars]
 build = "build/demod_top"
-carrier = "build/carrier_demod"
+results = "build/demod_top/results/ihp-sg13g2/demod_top/base"
+carrier = "build/carrier_demod/results/ihp-sg13g2/carrier_demod/base"
 
 [files]
-synth = "$build/synth.v"
-odb = "$build/final.odb"
-gds = "$build/final.gds"
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -29,8 +30,8 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "carrier_demod"
 lef = "$carrier/carrier_demod.lef"
-gds = "$carrier/final.gds"
-lib = { slow = "$carrier/carrier_demod_slow_1p08V_125C.lib", typical = "$carrier/carrier_demod_typ_1p20V_25C.lib", fast = "$carrier/carrier_demod_fast_1p32V_m40C.lib" }
+gds = "$carrier/6_final.gds"
+lib = { slow = "$carrier/carrier_demod_slow.lib", typical = "$carrier/carrier_demod_typ.lib", fast = "$carrier/carrier_demod_fast.lib" }
 
 # Scan is added in the flow, so the RTL has only tied-off stand-ins for its ports
 [[inserted]]
