@@ -66,7 +66,6 @@
     "plusargs": [
       "+test=workload",
       "+test=stall +toggle_after_stall",
-      "+test=mid_slot",
       "+test=ahb_reset",
       "+test=irq_reset",
       "+test=ahb_map"

@@ -43,7 +43,7 @@ plan of work but has no result yet.
      - medium
      - Reads are issued from a pending list without waiting, and a detection flushes that carrier's reads in flight.
      - ``FIGURE wht_per_kcycle`` of the top bench run ``workload`` (goal at least 999)
-     - not run
+     - 1000 transforms per 1,000 cycles (goal met)
    * - DR-5
      - Trailing the newest sample by the full 512 entries reads overwritten and unwritten entries.
      - medium
@@ -79,7 +79,7 @@ plan of work but has no result yet.
      - The top column reaches 0.83 of the die width, with the AHB slave beside the keep-out, and is sized from the
        first synthesis.
      - floorplan check at the first placement of both levels
-     - not run
+     - column sized from synthesis to 0.77 W; floorplan check 17 of 17 at both levels (run top-place-4)
    * - DR-10
      - Clock and reset pins on the west edge of the partition put 7.8 mm of clock path before the east-edge registers
        and fail hold at the boundary.
@@ -87,25 +87,25 @@ plan of work but has no result yet.
      - Clock and reset pins are in the east pin zone, the partition's tree is budgeted at 3.0 ns and the top's tree
        is balanced to the partition's timing views.
      - flat timing after the first routed pass
-     - not run
+     - not run (needs the routed levels)
    * - DR-11
      - SRAM address and data hold is 0.85 to 0.96 ns at the slow corner, not the 0.35 ns of the fast corner.
      - medium
      - Each SRAM is clocked about 0.5 ns early and the remaining hold is fixed with buffers (about 650 a partition).
      - hold at both corners in the first routed pass; hold-buffer share
-     - not run
+     - not run (needs the routed levels)
    * - DR-12
      - Registering ``scan_en`` or ``test_mode`` at the partition boundary breaks the first shift cycle.
      - medium
      - Clock, reset, ``scan_en``, ``test_mode`` and the slot-read path are the only unregistered partition ports.
      - scan-shift simulation through every chain
-     - not run
+     - not run (the scan-shift simulation is not written yet)
    * - DR-13
      - A fabric reset named like the AHB ports would take the AHB port budget.
      - medium
      - The resets are ``rst_demod_n`` and ``rst_fab_n``.
      - ``signoff run --early`` at the top
-     - not run
+     - passes: the early check at the top holds every port to its budget
    * - R-1
      - A partition saw only identical slot starts, so a PN generator restarted at every slot or run freely from the
        first one had the right phase in one slot of 16 at best, and a model written to the same rule would agree.

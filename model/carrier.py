@@ -1,5 +1,8 @@
 # Carrier partition model
 
+# rake fingers of a partition, as FINGERS in demod_pkg
+FINGERS = 6
+
 RING_DEPTH = 512
 LAG = 508
 SLOT_CHIPS = 2048
@@ -122,7 +125,7 @@ class Slot:
 
 
 class CarrierModel:
-    def __init__(self, fingers=8):
+    def __init__(self, fingers=FINGERS):
         self.finger_count = fingers
         self.fingers = [Finger() for _ in range(fingers)]
         self.enable_slots = False

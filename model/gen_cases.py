@@ -14,7 +14,7 @@ import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from carrier import (LAG, REG_CHAN, REG_CTRL, REG_EL_THRESH, REG_FILTER, REG_FINGER, REG_LATE_RELEASES,
+from carrier import (FINGERS, LAG, REG_CHAN, REG_CTRL, REG_EL_THRESH, REG_FILTER, REG_FINGER, REG_LATE_RELEASES,
                      REG_PN_INIT_I, REG_PN_INIT_Q, REG_SLOTS_DONE, REG_SMP_OVERRUNS, REG_STATUS,
                      REG_STROBE_EARLY, REG_STROBE_MISSING, CarrierModel, ModelAmbiguity, wrap)
 from stimulus import SLOT_SAMPLES, ForwardLink, Path, pack_samples
@@ -24,11 +24,11 @@ from top import (ADDR_CTRL, ADDR_DET_COUNT, ADDR_DROP_COUNT, ADDR_ENERGY, ADDR_F
                  ADDR_HYP_COUNT, ADDR_ID, ADDR_THRESH, HYP_ENTRIES, LEN_CODES, TopModel, carrier_address,
                  cover_energy, preamble_length, transform)
 
-FINGERS = 8
 ENABLE = 1
 TRACK = 2
 SLOT_CYCLES_32 = SLOT_SAMPLES * 32
-STALL_CLEARANCE = 9000
+STALL_CLEARANCE = 2000
+ORDER_MARGIN = 100
 
 
 def log(message):
@@ -101,8 +101,9 @@ CARRIER_CHECKS = [REG_CTRL, REG_PN_INIT_I, REG_PN_INIT_Q, REG_FILTER, REG_EL_THR
 
 def carrier_check_addresses(extra=()):
     addresses = list(CARRIER_CHECKS)
-    addresses += [REG_FINGER + k for k in range(8)]
-    addresses += [REG_CHAN + k for k in range(16)]
+    # one finger beyond FINGERS, which reads 0
+    addresses += [REG_FINGER + k for k in range(FINGERS + 1)]
+    addresses += [REG_CHAN + k for k in range(2 * FINGERS + 2)]
     return addresses + list(extra)
 
 
@@ -192,7 +193,7 @@ def write_carrier_case(root, case):
 # partition cases
 
 BASIC_DELAYS = ([37, 44, 95], [38, 130])
-BASIC_FINGERS = [37, 38, 44, 95, 130, 45, 94, 131]
+BASIC_FINGERS = [37, 38, 44, 130, 45, 94]
 CARRIER_FILTER = filter_word(2, 7)
 
 
@@ -220,8 +221,9 @@ def case_limits():
     link = ForwardLink(pn_start, [pn_start], channel(12, ([0, 250, 507], [0, 507])), amplitude=25, noise=5,
                        seed=102)
     regs = [(REG_FILTER, CARRIER_FILTER), (REG_EL_THRESH, 0x800)]
-    settings = [(1, True), (506, True), (2, True), (505, True), (0, True), (511, True), (250, True), (252, True)]
+    settings = [(1, True), (506, True), (2, True), (505, True), (0, True), (511, True)]
     regs += [(REG_FINGER + k, finger_word(delay, enable)) for k, (delay, enable) in enumerate(settings)]
+    regs.append((REG_FINGER + FINGERS, finger_word(100)))
     regs.append((REG_FINGER + 13, finger_word(100)))
     regs.append((REG_CTRL, ENABLE | TRACK))
     return CarrierCase("limits", link, count, regular_strobes(pn_start, count), regs,
@@ -265,14 +267,16 @@ def case_enable():
     pn_start = 600
     count = two_slot_count(pn_start)
     link = ForwardLink(pn_start, [pn_start], channel(16, BASIC_DELAYS), amplitude=25, noise=5, seed=106)
+    joining = FINGERS - 1
+    leaving = FINGERS - 2
     regs = basic_regs(ctrl=TRACK)
-    regs[8] = (REG_FINGER + 7, finger_word(BASIC_FINGERS[7], False))
+    regs[1 + joining] = (REG_FINGER + joining, finger_word(BASIC_FINGERS[joining], False))
     slot1 = pn_start + SLOT_SAMPLES
 
-    # finger 7 joins inside the first burst, finger 6 leaves in the second slot
-    mid = [(pn_start + 2 * 500 + LAG - 1, REG_FINGER + 7, finger_word(BASIC_FINGERS[7])),
+    # the last finger joins inside the first burst, the one before it leaves in the second slot
+    mid = [(pn_start + 2 * 500 + LAG - 1, REG_FINGER + joining, finger_word(BASIC_FINGERS[joining])),
            (pn_start + 2000, REG_CTRL, ENABLE | TRACK),
-           (slot1 + 2 * 1200 + LAG, REG_FINGER + 6, finger_word(BASIC_FINGERS[6], False)),
+           (slot1 + 2 * 1200 + LAG, REG_FINGER + leaving, finger_word(BASIC_FINGERS[leaving], False)),
            (slot1 + 2600, REG_CTRL, TRACK)]
     return CarrierCase("enable", link, count, regular_strobes(pn_start, count), regs, mid=mid)
 
@@ -295,7 +299,7 @@ def show_pn_period(case, model):
 
 
 CHAN_DELAYS = (60, 200)
-CHAN_FINGERS = [60, 200, 61, 199, 59, 201, 120, 300]
+CHAN_FINGERS = [60, 200, 61, 199, 59, 201]
 CHAN_DISCARDS = 4
 CHAN_DISCARD_CHIP = 558
 CHAN_IDLE = (2, 3, 5)
@@ -434,16 +438,18 @@ def top_fingers(delays):
     taps = sorted(set(delays[0]) | set(delays[1]))
     fingers = list(taps)
     for delay in taps:
-        if len(fingers) == 8:
+        if len(fingers) == FINGERS:
             break
         fingers.append(delay + 1 if delay + 1 not in fingers else delay - 1)
-    return fingers[:8]
+    return fingers[:FINGERS]
 
 
 class TopCase:
     def __init__(self, name, count, table, packets, interval=32, ready_mode=0, stall=(0, 0), window=(0, 0),
-                 offset=8, seed=0):
+                 offset=8, seed=0, queues=(), lane_energy=False):
         self.name = name
+        self.queues = queues
+        self.lane_energy = lane_energy
         self.count = count
         self.table = table
         self.packets = packets
@@ -487,8 +493,10 @@ def choose_thresholds(slots, table, packets):
     wrong = [0] * LEN_CODES
     right = [None] * LEN_CODES
     for (slot_index, carrier), spectrum in spectra.items():
+        # entries after the wanted one are never tested on that slot
         wanted = packets.get((slot_index, carrier))
-        for index, (mac, length_code) in enumerate(table):
+        tested = table if wanted is None else table[:wanted + 1]
+        for index, (mac, length_code) in enumerate(tested):
             energy = cover_energy(spectrum, mac, length_code)[-1]
             if index == wanted:
                 right[length_code] = energy if right[length_code] is None else min(right[length_code], energy)
@@ -536,20 +544,36 @@ def top_timing(case, top, models, tests, clocks):
             if any(abs(edge - cycle) < STALL_CLEARANCE for cycle in announce.values()):
                 raise ModelAmbiguity("a stall edge is too close to an announcement")
     end_time = 3 * case.offset + (case.count - 1) * case.interval + DRAIN_CYCLES
+
+    # the nominal run first, then decover rate, latency, carrier skew and stall edges varied
+    variants = [(1.0, 0, 0, 0), (0.5, 0, 0, 0), (1.0, 300, 0, 0), (0.7, 60, 40, 0), (1.0, 60, -40, 0)]
+    if case.ready_mode == 2:
+        variants += [(1.0, 0, 0, -MARGIN), (1.0, 0, 0, MARGIN)]
     outcomes = []
-    for rate, latency, skew in ((1.0, 0, 0), (0.5, 0, 0), (1.0, 300, 0), (0.7, 60, 150), (1.0, 60, -150)):
-        fifo = FifoRun(case.ready_mode, stall_start, stall_length, rate, latency, skew)
+    for rate, latency, skew, shift in variants:
+        fifo = FifoRun(case.ready_mode, stall_start + shift, stall_length, rate, latency, skew)
         drops, done = fifo.run(detections, next_announce, end_time)
-        outcomes.append(({id(packet): kind for packet, (kind, _) in drops.items()}, drops, done, fifo))
-    for outcome in outcomes[1:]:
-        if outcome[0] != outcomes[0][0]:
+        outcomes.append((drops, done, fifo))
+    for drops, _, _ in outcomes[1:]:
+        if set(map(id, drops)) != set(map(id, outcomes[0][0])):
             raise ModelAmbiguity("drops depend on timing the specification leaves free")
-    _, drops, done, fifo = outcomes[0]
+    drops, done, fifo = outcomes[0]
     for packet in top.packets:
         if packet not in drops and packet not in done:
             raise ModelAmbiguity("packet of carrier %d is not finished before the checks" % packet.carrier)
     if fifo.level:
         raise ModelAmbiguity("the FIFO is not empty at the checks")
+
+    # A drop is surely aborted after its header if it was open long before its announcement in every variant,
+    # and surely never started if it was never opened.
+    aborted = set()
+    unstarted = set()
+    for packet in drops:
+        if all(variant_drops[packet][0] == "aborted" and variant_fifo.opened[packet] < next_announce[packet] - MARGIN
+               for variant_drops, _, variant_fifo in outcomes):
+            aborted.add(packet)
+        if all(packet not in variant_fifo.opened for _, _, variant_fifo in outcomes):
+            unstarted.add(packet)
 
     releases = {}
     for key, results in tests.items():
@@ -561,7 +585,49 @@ def top_timing(case, top, models, tests, clocks):
             releases[key] = drops[packet][1] + 4
         else:
             releases[key] = done[packet] + 4
-    return announce, ends, drops, releases, end_time, fifo
+    return announce, ends, drops, aborted, unstarted, releases, end_time, fifo
+
+
+def packet_order(top, ends):
+    """Packets in detection order, and whether neighbours are detected far enough apart to fix that order."""
+    ordered = sorted(top.packets, key=lambda packet: (ends[packet.carrier, packet.sequence], packet.carrier))
+    times = [ends[packet.carrier, packet.sequence] for packet in ordered]
+    fixed = len(ordered) > 1 and all(later - earlier >= ORDER_MARGIN for earlier, later in zip(times, times[1:]))
+    return ordered, fixed
+
+
+def show_queues(case, fifo):
+    # each planned pair must meet: the first carrier enqueues while the second waits, both in the same slot
+    met = {(packet.sequence, packet.carrier, waiting.carrier) for packet, waiting in fifo.queued_behind
+           if packet.sequence == waiting.sequence}
+    for slot_index, carrier, waiting in sorted(met):
+        log("    slot %d: carrier %d joins the packet queue behind carrier %d" % (slot_index, carrier, waiting))
+    missing = [pair for pair in case.queues if pair not in met]
+    if missing:
+        raise AssertionError("planned queue pairs (slot, carrier, waiting) not met: %s" % missing)
+
+
+def lane_bit_energy(test):
+    # the same final energy with bit 0 of the I part of the MAC's Walsh output forced high
+    spectrum_i, spectrum_q = transform(test.slot.chips)
+    forced = spectrum_i.copy()
+    forced[:, test.entry.mac & 15] |= 1
+    return cover_energy((forced, spectrum_q), test.entry.mac, test.entry.length_code)[-1]
+
+
+def show_lane_energy(models, tests):
+    # bank 1 ends a carrier on MAC 12, and its ENERGY check sees the lowest bit of that Walsh output
+    seen = False
+    for carrier in (1, 3):
+        last = tests[carrier, models[carrier].slots[-1].index][-1]
+        if last.entry.mac != 12:
+            continue
+        forced = lane_bit_energy(last)
+        log("    carrier %d ends on entry %d (MAC 12): ENERGY %d, %d with bit 0 of X[12].I high"
+            % (carrier, last.entry.index, last.energy, forced))
+        seen = seen or forced != last.energy
+    if not seen:
+        raise AssertionError("no ENERGY check of bank 1 depends on bit 0 of X[12].I")
 
 
 def check_window(case, announce, ends, detections_at):
@@ -618,7 +684,8 @@ def write_top_case(root, case):
         raise AssertionError("unexpected detections")
 
     clocks = [PassClock(case.interval, FINGERS, carrier * case.offset) for carrier in range(4)]
-    announce, ends, drops, releases, end_time, fifo = top_timing(case, top, models, tests, clocks)
+    announce, ends, drops, aborted, unstarted, releases, end_time, fifo = top_timing(case, top, models, tests,
+                                                                                    clocks)
     check_window(case, announce, ends, [ends[packet.carrier, packet.sequence] for packet in top.packets])
     for packet in drops:
         top.drop_count[packet.carrier] += 1
@@ -638,14 +705,22 @@ def write_top_case(root, case):
         addresses += [carrier_address(carrier, word) for word in carrier_check_addresses()]
     checks = [(address, top.read(address)) for address in addresses]
 
-    ordered = sorted(top.packets, key=lambda packet: (ends[packet.carrier, packet.sequence], packet.carrier))
-    stream = [last << 32 | word for packet in ordered for last, word in packet.stream()]
+    # flag each dropped packet on its header line, and whether it is surely aborted or surely never started
+    ordered, fixed = packet_order(top, ends)
+    stream = []
+    for packet in ordered:
+        flags = int(packet in drops) << 33 | int(packet in aborted) << 34 | int(packet in unstarted) << 35
+        stream += [flags * (index == 0) | last << 32 | word for index, (last, word) in enumerate(packet.stream())]
+    if case.queues:
+        show_queues(case, fifo)
+    if case.lane_energy:
+        show_lane_energy(models, tests)
 
     folder = os.path.join(root, "top", case.name)
     os.makedirs(folder, exist_ok=True)
     strobe_sets = [regular_strobes(TOP_PN_START, case.count) for _ in range(4)]
     meta = [case.count, case.interval, len(strobe_sets[0]), len(regs), len(stream), len(checks), case.ready_mode,
-            case.stall[0], case.stall[1], case.window[0], case.window[1], case.offset]
+            case.stall[0], case.stall[1], case.window[0], case.window[1], case.offset, int(fixed)]
     write_hex(os.path.join(folder, "meta.hex"), meta, 8)
     for carrier in range(4):
         write_hex(os.path.join(folder, "samples_%d.hex" % carrier), pack_samples(sample_sets[carrier]), 8)
@@ -656,10 +731,11 @@ def write_top_case(root, case):
     write_hex(os.path.join(folder, "checks.hex"), [address << 32 | data for address, data in checks], 16)
 
     levels = [combined_level(model) for model in models]
-    log("  top/%-9s %6d samples a carrier, slots %s, packets %d, dropped %s, hypotheses %s, FIFO peak %d, "
-        "chip rms %s, saturated %s%%, %.1f s"
+    log("  top/%-9s %6d samples a carrier, slots %s, packets %d, dropped %s (%d aborted, %d unstarted), order %s, "
+        "hypotheses %s, FIFO peak %d, chip rms %s, saturated %s%%, %.1f s"
         % (case.name, case.count, [len(model.slots) for model in models], len(top.packets), top.drop_count,
-           top.hyp_count, fifo.highest, "/".join("%.0f" % level for level, _ in levels),
+           len(aborted), len(unstarted), "fixed" if fixed else "free", top.hyp_count, fifo.highest,
+           "/".join("%.0f" % level for level, _ in levels),
            "/".join("%.1f" % (100 * saturated) for _, saturated in levels), time.time() - started))
     return top
 
@@ -673,6 +749,15 @@ def distinct_table(seed, length_codes):
     return [(int(mac), length_code) for mac, length_code in zip(macs, length_codes)]
 
 
+def place_mac(table, index, mac):
+    """Give an entry a MAC index, moving its own to the entry that had that one, so that MACs stay distinct."""
+    macs = [entry_mac for entry_mac, _ in table]
+    if mac in macs:
+        other = macs.index(mac)
+        table[other] = (table[index][0], table[other][1])
+    table[index] = (mac, table[index][1])
+
+
 def case_workload():
     interval = 48
     offset = 12
@@ -680,46 +765,49 @@ def case_workload():
     window_start = slot_announce_sample(0) + 30
     count = window_start + window_cycles // interval + 60
     table = distinct_table(201, [4] * HYP_ENTRIES)
+
+    # end the table on MAC 12, whose energy carriers 1 and 3 report
+    place_mac(table, HYP_ENTRIES - 1, 12)
     packets = {(0, 0): 58, (0, 2): 61}
     return TopCase("workload", count, table, packets, interval=interval, window=(window_start, window_cycles),
-                   offset=offset, seed=200)
+                   offset=offset, seed=200, lane_energy=True)
 
 
-SHORT_TABLE = [4, 4, 0, 1, 4, 2, 3, 4, 0, 1, 4, 2, 2, 1, 2, 3]
-
-
-def two_slot_top_count():
-    return slot_announce_sample(1) + 16
+# Stall entries by index: slot 2 of carriers 0, 1, 3 and 2, a filler, slot 0 of carriers 3 to 0, slot 1 of carriers
+# 0 and 2, slot 1 of carriers 1 and 3.
+STALL_LENGTHS = [0, 4, 3, 4, 1, 4, 4, 4, 4, 2, 3, 4]
+STALL_PACKETS = {(2, 0): 0, (2, 1): 1, (2, 3): 2, (2, 2): 3, (0, 3): 5, (0, 2): 6, (0, 1): 7, (0, 0): 8,
+                 (1, 0): 9, (1, 2): 10, (1, 1): 11, (1, 3): 11}
+STALL_OFFSET = 126
 
 
 def case_stall():
-    count = two_slot_top_count()
-    table = distinct_table(301, SHORT_TABLE)
-    packets = {(0, 0): 1, (0, 1): 4, (0, 2): 7, (0, 3): 10, (1, 0): 12, (1, 1): 13, (1, 2): 14, (1, 3): 15}
-    stall_length = (slot_announce_sample(1) * 32) + 3 * 8 + 20000
-    return TopCase("stall", count, table, packets, ready_mode=2, stall=(0, stall_length), seed=300)
+    count = slot_announce_sample(2) + 16
+    table = distinct_table(301, STALL_LENGTHS)
+    place_mac(table, STALL_PACKETS[2, 1], 12)
+
+    # stall from between the first two slots to after the third slot's detections
+    announce = [slot_announce_sample(slot) * 32 for slot in range(3)]
+    stall_start = (announce[0] + announce[1]) // 2
+    stall_end = announce[2] + 3 * STALL_OFFSET + 2 * STALL_CLEARANCE
+
+    # Detections at least 126 cycles apart queue three packets behind an open one in each slot. Slot 0 queues
+    # carriers 2, 1 and 0 behind 3. Slot 1 queues 2, 1 and 3 behind 0; carrier 1 is dropped before it starts,
+    # the stall aborts 2 after its header, and 3 is dropped after that. Slot 2 queues 1, 3 and 2 behind 0.
+    queues = [(0, 1, 2), (0, 0, 2), (0, 0, 1), (1, 1, 2), (1, 3, 2), (1, 3, 1), (2, 3, 1), (2, 2, 1), (2, 2, 3)]
+    return TopCase("stall", count, table, STALL_PACKETS, ready_mode=2, stall=(stall_start, stall_end - stall_start),
+                   offset=STALL_OFFSET, seed=300, queues=queues, lane_energy=True)
 
 
 def case_ready():
-    count = two_slot_top_count()
+    count = slot_announce_sample(1) + 16
     table = distinct_table(401, [4, 0, 4, 0, 1, 4, 0, 2, 0, 0, 0, 0, 3, 1, 2, 4])
     packets = {(0, 0): 2, (0, 1): 5, (1, 0): 8, (1, 1): 9, (1, 2): 10, (1, 3): 11}
     return TopCase("ready", count, table, packets, ready_mode=1, seed=400)
 
 
-def case_mid_slot():
-    count = two_slot_top_count()
-    offset = 20000
-    table = distinct_table(501, SHORT_TABLE)
-    packets = {(0, 0): 1, (0, 1): 7, (1, 0): 12, (1, 2): 13, (1, 3): 14}
-    announce_1 = slot_announce_sample(1) * 32 + 48
-    stall_length = announce_1 + offset + offset // 2
-    return TopCase("mid_slot", count, table, packets, ready_mode=2, stall=(0, stall_length), offset=offset,
-                   seed=500)
-
-
 def top_cases():
-    return [case_workload(), case_stall(), case_ready(), case_mid_slot()]
+    return [case_workload(), case_stall(), case_ready()]
 
 
 def write_top_cases(root, names):

@@ -10,8 +10,8 @@ import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from carrier import (DELAY_MAX, DELAY_MIN, PN_PERIOD, PN_TAPS_I, PN_TAPS_Q, REG_CTRL, REG_FILTER, REG_FINGER,
-                     CarrierModel, ModelAmbiguity, PnGenerator, Slot, pn_bits, saturate)
+from carrier import (DELAY_MAX, DELAY_MIN, FINGERS, PN_PERIOD, PN_TAPS_I, PN_TAPS_Q, REG_CTRL, REG_FILTER,
+                     REG_FINGER, CarrierModel, ModelAmbiguity, PnGenerator, Slot, pn_bits, saturate)
 from stimulus import ForwardLink, Path
 from top import HADAMARD16, HADAMARD4, VECTORS, cover_energy, decover, transform, walsh
 
@@ -152,13 +152,15 @@ def test_decover_symbols():
 # partition
 
 def test_finger_register_clamp():
-    model = CarrierModel(8)
+    model = CarrierModel()
     model.write(REG_FINGER + 0, 0 << 16 | 1)
     model.write(REG_FINGER + 1, 511 << 16 | 1)
-    model.write(REG_FINGER + 9, 300 << 16 | 1)
+    model.write(REG_FINGER + FINGERS - 1, 300 << 16 | 1)
+    model.write(REG_FINGER + FINGERS, 300 << 16 | 1)
     expect(model.read(REG_FINGER + 0) == DELAY_MIN << 16 | 1, "delay 0 is not held to 1")
     expect(model.read(REG_FINGER + 1) == DELAY_MAX << 16 | 1, "delay 511 is not held to 506")
-    expect(model.read(REG_FINGER + 9) == 0, "finger above FINGERS does not read 0")
+    expect(model.read(REG_FINGER + FINGERS - 1) == 300 << 16 | 1, "last finger does not take a write")
+    expect(model.read(REG_FINGER + FINGERS) == 0, "finger at FINGERS does not read 0")
     expect(model.read(REG_FINGER + 2) == 0x10000, "finger reset value")
 
 
@@ -171,7 +173,7 @@ def test_slot_packing():
 
 
 def estimate_after(pilot, estimate, shift):
-    model = CarrierModel(8)
+    model = CarrierModel()
     model.chan_shift = shift
     finger = model.fingers[0]
     finger.enable = True
@@ -197,7 +199,7 @@ def test_estimate_wrap_rejected():
 
 def delays_after_update(threshold):
     # fingers 0 to 2 see an early-late difference of -700, +700 and 0
-    model = CarrierModel(8)
+    model = CarrierModel()
     model.el_thresh = threshold
     model.track_enable = True
     for k, error in enumerate((-700, 700, 0)):
@@ -227,7 +229,7 @@ def test_nonzero_threshold_steps():
 def combined_chips(shift, chips=400):
     # one finger with fixed weights (3, -2) on a constant sample, before the first channel update
     start = 600
-    model = CarrierModel(8)
+    model = CarrierModel()
     model.write(REG_FILTER, shift << 8)
     model.write(REG_FINGER, 5 << 16 | 1)
     model.write(REG_CTRL, 1)
@@ -261,7 +263,7 @@ def test_rounding_without_half_step_rejected():
 
 
 def strobe_run(strobes, count):
-    model = CarrierModel(8)
+    model = CarrierModel()
     samples = [(0, 0, 0, 0)] * count
     model.write(REG_CTRL, 1)
     model.run(samples, strobes)
@@ -301,7 +303,7 @@ def check_link(pn_init_receiver):
                        amplitude=25, noise=0, seed=3)
     count = start + 2 * 4096 + 508 + 16
     rows = [tuple(int(v) for v in row) for row in link.samples(count)]
-    model = CarrierModel(8)
+    model = CarrierModel()
     model.write(REG_FILTER, 1 | 8 << 8)
     model.write(REG_FINGER + 0, 20 << 16 | 1)
     model.write(REG_FINGER + 1, 21 << 16 | 1)

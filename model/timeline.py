@@ -107,6 +107,8 @@ class FifoRun:
                            for when, carrier, packet in packets), key=lambda item: (item[0], item[1]))
         drops = {}
         done = {}
+        self.opened = {}
+        self.queued_behind = []
         queue = []
         level = 0
         highest = 0
@@ -118,9 +120,11 @@ class FifoRun:
         aborts = sorted((next_announce[packet], id(packet), packet)
                         for _, _, packet in packets if next_announce.get(packet) is not None)
         while cycle < end_time:
-            # detections join the queue
+            # detections join the queue, behind the ones already waiting
             while index < len(arrivals) and arrivals[index][0] <= cycle:
-                queue.append(arrivals[index][2])
+                packet = arrivals[index][2]
+                self.queued_behind += [(packet, waiting) for waiting in queue]
+                queue.append(packet)
                 index += 1
 
             # next slot announced before the packet is complete
@@ -142,6 +146,7 @@ class FifoRun:
 
             if open_packet is None and queue:
                 open_packet = queue.pop(0)
+                self.opened[open_packet] = cycle
                 written = 0
                 budget = 0.0
             if open_packet is not None:
@@ -164,7 +169,8 @@ class FifoRun:
                     break
                 cycle = max(cycle + 1, upcoming[0])
                 continue
-            if self.ready_mode == 2 and not self.ready(cycle) and (open_packet is None or level >= FIFO_WORDS - 1):
+            stuck = (open_packet is None and not queue) or level >= FIFO_WORDS - 1
+            if self.ready_mode == 2 and not self.ready(cycle) and stuck:
                 marks = [self.stall_end] + [when for when, _, _ in aborts if when > cycle]
                 if index < len(arrivals):
                     marks.append(arrivals[index][0])

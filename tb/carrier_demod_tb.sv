@@ -553,11 +553,30 @@ module carrier_demod_tb;
     wait_cycle(12);
   endtask
 
-  // assert rst_n just after the next edge, away from either edge
-  task automatic assert_reset();
-    @(posedge clk_demod);
-    #(high_ns / 2.0);
+  // assert rst_n in the low half of a cycle in which stat_event is high, with reads in flight
+  task automatic assert_reset_at_event(input longint limit);
+    do begin
+      if (cfg_plan.size() == 0)
+        void'(book_read(cycle + 1, REG_CTRL, 1'b0, '0, '0));
+      @(negedge clk_demod);
+    end while (!stat_event && cycle < limit);
+    if (!stat_event)
+      fail($sformatf("no stat_event by cycle %0d to assert rst_n in", limit));
+    #(high_ns / 4.0);
     rst_n = 1'b0;
+    clear_run_state();
+
+    // Check the outputs before the next edge, since a flop that lost its reset would be cleared there.
+    #(high_ns / 4.0);
+    if (stat_event || cfg_ack || sb_slot_ready)
+      fail($sformatf("pulses at rst_n: stat_event %b cfg_ack %b sb_slot_ready %b", stat_event, cfg_ack,
+                     sb_slot_ready));
+    if (cfg_rdata != '0 || sb_rd_data != '0)
+      fail($sformatf("read data at rst_n: cfg_rdata 0x%08h sb_rd_data 0x%016h", cfg_rdata, sb_rd_data));
+  endtask
+
+  // forget the slots and accesses of the run before the reset
+  task automatic clear_run_state();
     reset_count++;
     events = 0;
     announced = 0;
@@ -798,6 +817,7 @@ module carrier_demod_tb;
     localparam int BurstLength = 64;
     localparam int EarlyBoundary = 700;
     localparam int QuietFirst = 1000;
+    localparam int CatchUpCycles = 6000;
     longint      sample_at [Count];
     longint      at;
     logic [31:0] value;
@@ -852,6 +872,13 @@ module carrier_demod_tb;
       fail($sformatf("%0d samples lost, more than the free buffer cycles allow", overruns));
     if (events != overruns)
       fail($sformatf("%0d stat_event pulses for %0d lost samples", events, overruns));
+
+    // The engine runs passes back to back until it has caught up with the burst, so samples at the interval now
+    // meet its reads. Each waits at most three cycles, so none may be lost.
+    wait_cycle(sample_at[BurstFirst + BurstLength - 1] + CatchUpCycles);
+    cfg_expect(REG_SMP_OVERRUNS, overruns, 32'hFFFF);
+    wait_cfg_idle();
+    $display("cycle %0d: no sample lost while the engine caught up", cycle);
 
     // disabled fingers leave the buffer port free, so the second burst loses nothing
     for (int k = 0; k < FINGERS; k++)
@@ -988,17 +1015,15 @@ module carrier_demod_tb;
     end
     if (!estimate_seen)
       fail("no channel estimate after the first pilot burst");
-    wait_cycle(sample_at[BurstFirst + BurstLength] + 4);
+    wait_cycle(sample_at[BurstFirst + BurstLength / 4]);
     cfg_read(REG_SMP_OVERRUNS, value);
     if (value[15:0] == 0)
       fail("no sample lost in the burst before the reset");
-    $display("cycle %0d: slot held, %0d samples lost in the burst", cycle, value[15:0]);
+    $display("cycle %0d: slot held, %0d samples lost in the burst so far", cycle, value[15:0]);
 
-    // reset while a read is in flight, write and strobe during it
-    void'(book_read(cycle + 1, REG_CTRL, 1'b0, '0, '0));
-    @(negedge clk_demod);
-    $display("cycle %0d: rst_n asserted", cycle);
-    assert_reset();
+    // reset in the cycle of a lost sample's event, with reads in flight, and write and strobe during it
+    assert_reset_at_event(sample_at[BurstFirst + BurstLength - 1]);
+    $display("cycle %0d: rst_n asserted with stat_event high", cycle);
     slots_allowed = 1'b0;
     @(negedge clk_demod);
     void'(book_write(cycle + 2, REG_CTRL, CTRL_ENABLE));

@@ -529,8 +529,13 @@ module demod_top_tb;
   int          packet_first [PACKET_MAX];
   int          packet_length [PACKET_MAX];
   bit          packet_seen [PACKET_MAX];
+  bit          packet_was_aborted [PACKET_MAX];
+  bit          packet_dropped [PACKET_MAX];
+  bit          packet_aborted [PACKET_MAX];
+  bit          packet_unstarted [PACKET_MAX];
   bit          packets_expected = 1'b0;
-  bit          drops_allowed = 1'b0;
+  bit          packets_ordered = 1'b0;
+  int          last_match = -1;
   int          packets_received = 0;
   int          packets_aborted = 0;
   int          words_received = 0;
@@ -567,9 +572,24 @@ module demod_top_tb;
       return;
     end
     packet_seen[match] = 1'b1;
+    if (packet_unstarted[match]) begin
+      fail($sformatf("packet 0x%08x arrived, but the case drops it before it starts", header));
+      return;
+    end
+
+    // packets detected far apart leave in detection order
+    if (packets_ordered && match < last_match) begin
+      fail($sformatf("packet 0x%08x arrived after 0x%08x, which was detected later", header,
+                     packet_mem[packet_first[last_match]][31:0]));
+    end
+    if (match > last_match) last_match = match;
 
     // whole packet
     if (receive_length == packet_length[match]) begin
+      if (packet_dropped[match]) begin
+        fail($sformatf("packet 0x%08x arrived whole, but the case drops it", header));
+        return;
+      end
       for (int i = 0; i < receive_length; i++) begin
         if (receive_buffer[i] !== packet_mem[packet_first[match] + i][31:0]) begin
           fail($sformatf("packet 0x%08x word %0d is 0x%08x, expected 0x%08x", header, i, receive_buffer[i],
@@ -584,7 +604,7 @@ module demod_top_tb;
 
     // aborted packet, a prefix of the expected one
     count = receive_length - 2;
-    if (!status[31] || !drops_allowed) begin
+    if (!status[31] || !packet_dropped[match]) begin
       fail($sformatf("packet 0x%08x has %0d words, expected %0d (status 0x%08x)", header, receive_length,
                      packet_length[match], status));
       return;
@@ -605,6 +625,7 @@ module demod_top_tb;
       return;
     end
     packets_aborted++;
+    packet_was_aborted[match] = 1'b1;
     $display("[%0.1f ns] packet 0x%08x: carrier %0d aborted after %0d of %0d data words", $realtime, header,
              header[1:0], count, packet_length[match] - 2);
   endtask
@@ -774,6 +795,10 @@ module demod_top_tb;
           packet_first[packet_total] = start;
           packet_length[packet_total] = i - start + 1;
           packet_seen[packet_total] = 1'b0;
+          packet_was_aborted[packet_total] = 1'b0;
+          packet_dropped[packet_total] = packet_mem[start][33];
+          packet_aborted[packet_total] = packet_mem[start][34];
+          packet_unstarted[packet_total] = packet_mem[start][35];
           if (packet_length[packet_total] < 2 || packet_length[packet_total] > RECEIVE_MAX) begin
             fail($sformatf("packets.hex: packet at line %0d has %0d words", start, packet_length[packet_total]));
             finish_bench();
@@ -787,13 +812,15 @@ module demod_top_tb;
         finish_bench();
       end
     end
-    $display("case %s: %0d expected packets", directory, packet_total);
+    packets_ordered = meta_mem[12][0];
+    $display("case %s: %0d expected packets%s", directory, packet_total,
+             packets_ordered ? ", to arrive in the order of packets.hex" : "");
   endtask
 
   // Drain for DRAIN_CYCLES, or less once the design is idle: no slot announced, no hypothesis completed,
   // no decoder word and an empty FIFO for IDLE_CYCLES, the stall over, and at least DRAIN_MIN cycles gone.
-  localparam int DRAIN_MIN   = 4096;
-  localparam int IDLE_CYCLES = 4096;
+  localparam int DRAIN_MIN   = 2048;
+  localparam int IDLE_CYCLES = 2048;
   localparam int IDLE_POLL   = 1024;
 
   task automatic drain();
@@ -854,7 +881,6 @@ module demod_top_tb;
     watchdog_limit = stream_base + longint'(sample_count) * sample_interval + 3 * longint'(meta_mem[11])
                      + stall_length + DRAIN_CYCLES + 100000;
     packets_expected = 1'b1;
-    drops_allowed = (ready_mode != 0);
 
     reset_both();
 
@@ -933,6 +959,12 @@ module demod_top_tb;
         missing++;
         $display("packet 0x%08x not received", packet_mem[packet_first[p]][31:0]);
       end
+      if (!packet_seen[p] && !packet_dropped[p]) begin
+        fail($sformatf("packet 0x%08x, which the case keeps, was not received", packet_mem[packet_first[p]][31:0]));
+      end
+      if (packet_aborted[p] && !packet_was_aborted[p]) begin
+        fail($sformatf("packet 0x%08x was not aborted after its header", packet_mem[packet_first[p]][31:0]));
+      end
     end
     $display("case %s: %0d of %0d packets received, %0d aborted, %0d missing, DROP_COUNT total %0d",
              name, packets_received, packet_total, packets_aborted, missing, drops);
@@ -940,7 +972,7 @@ module demod_top_tb;
       fail($sformatf("%0d missing and %0d aborted packets against DROP_COUNT total %0d", missing, packets_aborted,
                      drops));
     end
-    if (!drops_allowed && drops != 0) fail("decover dropped with the decoder always ready");
+    if (ready_mode == 0 && drops != 0) fail("decover dropped with the decoder always ready");
     if (perf_length > 0) $display("FIGURE sample_overruns %0d", overruns);
     if (sample_interval >= 32 && overruns != 0) fail($sformatf("%0d samples lost at interval %0d", overruns,
                                                                  sample_interval));

@@ -3,7 +3,7 @@
 package demod_pkg;
 
   // rake fingers of one carrier partition, 6 to 12
-  localparam int FINGERS = 8;
+  localparam int FINGERS = 6;
 
   // slot and vector geometry
   localparam int SLOT_CHIPS     = 2048;
