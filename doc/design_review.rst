@@ -23,21 +23,21 @@ plan of work but has no result yet.
      - high
      - The read is served and the write waits one cycle in a holding register.
      - top bench run ``stall`` (``dec_ready`` toggling at even occupancy and at full)
-     - not run
+     - passes
    * - DR-2
      - Counted from the slot reader's issue, the first word of a vector needed 13 cycles to its energy.
      - high
      - The read path crosses the partition without extra registers and the bound counts from each word's issue to
        the first energy that includes it (10 cycles for the first word, 7 for the last).
      - RTL assertion on every read in every top run; placed timing of the read path
-     - not run
+     - passes in every top run; placed timing not yet met (run top-place-4)
    * - DR-3
      - Decover gives 8 to 16 words a cycle over four carriers against a FIFO that takes one.
      - medium
      - Decover vectors are issued against symbol-writer credits, spare bank cycles go to hypotheses, and a decover
        that cannot finish before its SRAM is needed again is dropped and counted.
      - top bench run ``stall``
-     - not run
+     - passes; drops equal ``DROP_COUNT``
    * - DR-4
      - Choosing the next pair only after the compare leaves bank cycles empty, about 57% use with 64-chip covers.
      - medium
@@ -50,28 +50,29 @@ plan of work but has no result yet.
      - Combining trails by 508 samples, delays are held to 1 to 506, and the engine waits for 512 samples and a
        PN-period boundary.
      - partition bench run ``limits``; RTL assertion on every tap; four-state simulation after reset
-     - not run
+     - passes; four-state check passes at both levels
    * - DR-6
      - The write side swapped buffers on its own count, so reads in flight returned the other slot.
      - high
      - The top selects the buffer with ``sb_rd_addr[9]`` and releases it; the write side holds two words until then
        and counts a late release.
-     - partition bench run ``release``; top bench run ``mid_slot``
-     - not run
+     - partition bench runs ``release`` and ``late``; top bench run ``stall`` (a slot announced while its carrier
+       is still in decover)
+     - passes at both levels
    * - DR-7
      - The AHB handshake did not survive a reset of one domain (stalled bus, replayed access, stale acknowledge).
      - high
      - Reset states are synchronized across, the slave answers ERROR while the demod domain is in reset, the
        handshake is four-phase on levels, and each side waits to see the other's level low after its own reset.
      - top bench run ``ahb_reset``
-     - not run
+     - passes
    * - DR-8
      - Toggle synchronizers flag a false interrupt after a reset of one domain when the event count is odd.
      - medium
      - The fabric side copies toggles without flagging for two cycles after its reset and while the demod domain is
        in reset.
      - top bench run ``irq_reset``
-     - not run
+     - passes
    * - DR-9
      - A top column as wide as the keep-out cannot hold the top at 54% beside the partitions, nor a 416.64 um SRAM
        with its halos.
@@ -113,14 +114,14 @@ plan of work but has no result yet.
      - ``slot_strobe`` is two cycles wide at the slot that begins the 32,768-chip PN period; the width goes through
        ``slot_start`` and the PN generators load ``PN_INIT`` only there.
      - partition bench run ``pn_period`` (first PN-period strobe several slots after reset)
-     - not run
+     - passes; a PN restarted at every strobe would give other slots in this case
    * - R-2
      - A decover dropped after its header left an unterminated packet, so the next packet's header was taken as data.
      - high
      - Every packet ends with a status word that carries ``dec_last``; the FIFO keeps its place; a drop writes it at
        once with the aborted bit.
      - top bench run ``stall``
-     - not run
+     - passes
    * - R-3
      - With HRESETn through a synchronizer, a NONSEQ transfer in the first cycle after reset completed its address
        phase while the slave was still in reset and was lost.
@@ -128,7 +129,7 @@ plan of work but has no result yet.
      - ``rst_fab_n`` is released synchronously, as AHB-Lite requires, and resets the fabric domain directly;
        ``ahb_hreadyout`` is high in reset.
      - top bench run ``ahb_reset`` (transfer in the first cycle after reset, ``ahb_hready`` from the interconnect)
-     - not run
+     - passes
    * - R-4
      - A fabric reset during a pending write cleared the held address and let HWDATA change while the request was
        still passing the synchronizer, so a wrong value could reach a wrong register.
@@ -136,4 +137,4 @@ plan of work but has no result yet.
      - Address, direction and write data are held in registers that reset does not clear and that load only at a new
        request; the demod side copies them when it first sees the request.
      - top bench run ``ahb_reset`` (write in flight at ``rst_fab_n``)
-     - not run
+     - passes

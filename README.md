@@ -7,13 +7,15 @@ slot buffer. The shared top (`demod_top`) tests every slot against preamble hypo
 decovers the data of each detected packet and streams it to the turbo decoder. Control is through an AHB-Lite
 register port. The design has 14 SRAMs: three in each partition and two at the top.
 
-![demod_top after global and detailed placement](runs/img/demod_top_place.png)
+<img src="runs/img/demod_top_place.png" alt="demod_top after placement" width="480">
 
 The picture shows the top after placement in run `top-place-4` (four partition abstracts west, the top column east,
 the trim-fuse keep-out at the north-east corner).
 
-**Status.** The design is not signed off. Both levels are synthesized and placed at the real clock. Clock trees,
-routing, GDS and the full sign-off run are not done yet; every open item stands in `signoff/pending`.
+**Status.** The design is not signed off. Both levels are synthesized and placed at the real clock, the benches,
+coverage, mutants and early constraint checks pass at both levels, and the top's placed setup is still 0.74 ns
+short. Clock trees, routing, GDS and the full sign-off run are not done yet; every open item stands in
+`signoff/pending` with its figure.
 
 ## Targets
 
@@ -50,12 +52,15 @@ Figures name the run that gave them (runs/runs.rst). Slow corner is 1.08 V, 125 
 
 ## Tools
 
-The project needs the machine's EDA tools: `signoff` (the project's sign-off), OpenROAD with OpenROAD-flow-scripts
+The project needs the machine's EDA tools: `signoff` (the project's sign-off; only its verdict SIGNOFF PASS from a
+whole run counts as signed off), OpenROAD with OpenROAD-flow-scripts
 in `$FLOW_HOME`, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout with its Python module, and the IHP
 SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`. Python 3 with NumPy runs the model. `.ci/run` installs the Debian packages
 that the checks use beyond these tools.
 
 ## Commands
+
+The test command is `make test`, which `.ci/run` calls.
 
 | Command | What it does |
 |---|---|
