@@ -1,0 +1,79 @@
+Acerola-DEMOD verification
+==========================
+
+Each level has a self-checking SystemVerilog testbench, written from the specification and the interface
+description, that runs under Verilator through ``signoff run --only bench``. The Python model (``model/``) reads the
+same documents independently of the RTL and writes the cases in ``tests/cases``, which the benches load with
+``$readmemh``. ``make cases-check`` regenerates them and compares them with the committed files.
+
+Partition bench runs
+--------------------
+
+============================ ====================================================================================
+Run                          What it shows
+============================ ====================================================================================
+``+case=basic``              two slots bit-exact against the model, six fingers on and beside the paths, tracking
+``+case=limits``             fingers at delays 1 and 506 with tracking pushed against both limits (DR-5), writes
+                             to fingers at or above ``FINGERS`` ignored
+``+case=strobes``            early, missing and replaced strobes with their counters
+``+case=release``            a slot completing while the previous one is still read (DR-6)
+``+case=late``               a late release, counted
+``+case=pn_period``          the first PN-period strobe two slots after reset (R-1)
+``+case=enable``             ``ENABLE`` and fingers switched in mid-slot and inside pilot bursts
+``+case=chan``               channel estimates saturated both ways, ``EL_THRESH`` 0
+``+case=shifts``             ``COMB_SHIFT`` 0 to 31 and a finger leaving inside a pilot burst
+``+test=overrun``            back-to-back samples, ``SMP_OVERRUNS`` and recovery
+``+test=reset``              reset in mid-traffic, every output in reset, an access in the first cycle after it
+``+case=basic ... workload`` ``basic`` at the nominal 48-cycle interval, ``FIGURE sample_overruns``
+============================ ====================================================================================
+
+Top bench runs
+--------------
+
+=================================== ==================================================================================
+Run                                 What it shows
+=================================== ==================================================================================
+``+test=workload``                  four carriers at 1.2288 Mcps, every packet and register against the model,
+                                    ``FIGURE wht_per_kcycle`` and ``FIGURE sample_overruns``
+``+test=stall +toggle_after_stall`` the decoder stalled across slot announcements with drops, then ``dec_ready``
+                                    toggling at even occupancy and at full (DR-1, DR-3, DR-6, R-2), packet order
+``+test=ahb_reset``                 each reset alone in mid-access and mid-traffic, short pulses, the first access
+                                    after each reset, a write in flight at ``rst_fab_n`` (DR-7, R-3, R-4)
+``+test=irq_reset``                 odd event counts and each domain reset alone (DR-8)
+``+test=ahb_map``                   reset values, widths, read-only and unmapped registers, sizes, IDLE and BUSY
+=================================== ==================================================================================
+
+The 12-cycle bound and the one-cycle compare and choice are assertions in the RTL (``demod_top`` and
+``hyp_scheduler``), checked in every top run. ``make four-state`` runs both levels in Icarus from unknown register
+values and fails if a control output is unknown after reset.
+
+Mutants
+-------
+
+On the default draw the partition's bench catches 30 of 30 mutants and 18 of 20 in control logic, and the top's
+catches 28 of 30 and 18 of 20. The top draws only from its own logic, because the partition's mutants are drawn and
+caught at its own level. These survivors were examined and no test at the ports can catch them:
+
+================================================= ===========================================================
+Survivor                                          Reason
+================================================= ===========================================================
+``slot_buffer`` ``late_release`` not reset        cleared by the first clock edge in reset, which every
+                                                  synchronized reset spans
+``finger_engine`` ``setup`` of ``pilot_pass``     the flag is first used five stages later, after the pass
+``combiner`` lane-3 word enable                   the word is used only after its fourth chip
+``slot_reader`` ``sb_rd_en`` not reset            cleared by the first clock edge in reset
+``symbol_writer`` accept term                     redundant: an abort also advances the generation, which
+                                                  discards any later vector
+``bit_sync`` event output inverted                events are changes, and the history copies the value
+``reset_sync`` first stage stuck at 1             releases the reset one edge earlier, which no port defines
+================================================= ===========================================================
+
+Known weaknesses
+----------------
+
+- The top's runs take 25 to 29 s on a quiet machine and up to 43 s on a loaded one, near the 40 s budget.
+- The overrun and reset runs check counters, outputs and recovery, not slot contents, since the model has no
+  cycle-level view of lost samples.
+- The model predicts drops in a stall from timing estimates that each case keeps at least 2,000 cycles away from a
+  deciding event.
+- The scan-shift simulation and the gate-level runs on a final netlist do not exist yet.
