@@ -131,4 +131,4 @@ reason = "test mode bypasses the reset-state synchronizer, and while shifting ev
 # Mutants of the hardened partition are drawn and caught at its own level
 [[mutants.keep]]
 module = "carrier_demod"
-reason = "hardened partition, with its units, whose own bench and mutant check run at its level (signoff/carrier_demod.toml); the top draws from its own logic"
+reason = "hardened partition, with its units, whose own bench and mutant check run at its level, in the partition's own configuration; the top draws from its own logic"

@@ -19,7 +19,7 @@ short. Clock trees, routing, GDS and the full sign-off run are not done yet; eve
 
 ## Targets
 
-Figures name the run that gave them (runs/runs.rst). Slow corner is 1.08 V, 125 C with 5% OCV.
+Figures name the run that gave them; the run table and the run records are in `runs/`. Slow corner is 1.08 V, 125 C with 5% OCV.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
