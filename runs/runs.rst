@@ -3,7 +3,8 @@ Runs
 
 Slow corner (1.08 V, 125 C, 5% OCV) for setup, fast corner for hold, both before clock-tree synthesis, with ideal
 clocks and placement parasitics. Overflow and DRC count need global and detailed routing, which no run has reached.
-Area is the standard-cell area after placement. Each run has a record beside this table.
+Area is the standard-cell area after placement. Each run has a record beside this table; run signoff-1 is the
+first whole sign-off run at both levels on these placed databases (partition OPEN, top FAIL on gatesim).
 
 ================ ============= ========= ======== ======== ========= ======== ======= ========== ==========
 Run              Level         Stage     WNS (ns) TNS (ns) Hold (ns) Overflow DRC     Area (um2) Cells
