@@ -23,5 +23,12 @@ the synthesized netlist failed in every run and start::
 
 The partition is simulated there as RTL, with its tap assertion, from random register values. The top bench first
 runs the clocks with reset released, so that registers behind clock gates see a falling reset edge under Verilator,
-and in those cycles the assertion sees random state, since it has no reset qualifier. The miss is listed in the
-pending list; the fix belongs in the assertion's qualifier and the bench's reset sequence.
+and in those cycles the assertion sees random state, since it has no reset qualifier.
+
+Fix
+---
+
+The partition's two assertions now carry ``disable iff (!rst_n)``, and the top bench asserts both resets before the
+first clock edge with ``test_mode`` high for a moment, so that the reset synchronizers' bypass hands every register a
+falling reset edge whatever its start value. Gatesim on the top's synthesized netlist then passed all five runs from
+every start; only the final netlist, which does not exist yet, stays open.

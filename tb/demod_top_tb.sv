@@ -1651,7 +1651,16 @@ module demod_top_tb;
     if (!$value$plusargs("test=%s", test)) test = "workload";
     if (!$value$plusargs("cases=%s", case_root)) case_root = "tests/cases/top";
     toggle_after_stall = $test$plusargs("toggle_after_stall");
-    #0.1;
+
+    // Assert both resets before the first clock edge through the synchronizer bypass, so that every flop, clock
+    // gated or not, sees a falling reset edge whatever its start value, and no register runs from a random state
+    test_mode = 1'b1;
+    #0.02;
+    rst_demod_n = 1'b0;
+    rst_fab_n = 1'b0;
+    #0.02;
+    test_mode = 1'b0;
+    #0.06;
     $display("demod_top_tb: run %s, clk_demod %0.3f ns, clk_fab %0.3f ns, FINGERS %0d", test, demod_period,
              FAB_PERIOD, FINGERS);
     case (test)

@@ -156,7 +156,7 @@ module finger_engine
     assign finger_chan[64*i +: 64] = chan_q;
 
     // every write keeps the delay inside the ring window
-    assert property (@(posedge clk)
+    assert property (@(posedge clk) disable iff (!rst_n)
       !(cfg_hit || step_hit) || (delay_next >= MIN_DELAY && delay_next <= MAX_DELAY));
   end
 
@@ -782,7 +782,7 @@ module finger_engine
   assign tap_offset = read_addr - position[8:0];
   assign tap_age = sample_count - position - {3'd0, tap_offset};
 
-  assert property (@(posedge clk)
+  assert property (@(posedge clk) disable iff (!rst_n)
     !read_enable || (ring_full && tap_offset <= 9'(DELAY_MAX + 1) && !tap_age[11] && tap_age >= 12'd2));
 
 endmodule
