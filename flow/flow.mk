@@ -8,6 +8,8 @@ CARRIER_WORK = $(CURDIR)/build/carrier_demod
 CARRIER_RESULTS = $(CARRIER_WORK)/results/ihp-sg13g2/carrier_demod/base
 CARRIER_REPORTS = $(CARRIER_WORK)/reports/ihp-sg13g2/carrier_demod/base
 CARRIER_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/carrier_demod/config.mk WORK_HOME=$(CARRIER_WORK)
+# The partition's final layout is its routed ECO variant
+CARRIER_FINAL = $(CARRIER_WORK)/results/ihp-sg13g2/carrier_demod/eco
 
 TOP_WORK = $(CURDIR)/build/demod_top
 TOP_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/demod_top/base
@@ -18,13 +20,15 @@ TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/demod_top/config.mk WORK_HOME=$(
 # does not track. A stamp in the results folder holds the inputs' digest.
 # Report, picture, check and view scripts leave the layout alone and stay out of the digest.
 TOP_ONLY_SCRIPTS = $(wildcard flow/scripts/top_*.tcl) flow/scripts/block_antennas.tcl
+# ECO scripts change only their own variant's layout.
 REPORT_SCRIPTS = $(addprefix flow/scripts/,ci_check.tcl place_report.tcl save_picture.tcl stage_picture.tcl stage_report.tcl \
   write_abstract.tcl)
-LAYOUT_SCRIPTS = $(filter-out $(REPORT_SCRIPTS),$(wildcard flow/scripts/*))
+ECO_SCRIPTS = $(wildcard flow/scripts/*_eco*.tcl)
+LAYOUT_SCRIPTS = $(filter-out $(REPORT_SCRIPTS) $(ECO_SCRIPTS),$(wildcard flow/scripts/*))
 CARRIER_INPUTS = flow/common.mk $(wildcard flow/carrier_demod/*) $(filter-out $(TOP_ONLY_SCRIPTS),$(LAYOUT_SCRIPTS)) \
   constraints/carrier_demod.func.sdc
 TOP_INPUTS = flow/common.mk $(wildcard flow/demod_top/*) $(LAYOUT_SCRIPTS) constraints/demod_top.func.sdc \
-  $(CARRIER_RESULTS)/carrier_demod_slow.lib $(CARRIER_RESULTS)/carrier_demod_fast.lib $(CARRIER_RESULTS)/carrier_demod.lef
+  $(CARRIER_FINAL)/carrier_demod_slow.lib $(CARRIER_FINAL)/carrier_demod_fast.lib $(CARRIER_FINAL)/carrier_demod.lef
 restart_if_changed = digest=$$(cat $(2) 2>/dev/null | sha256sum | cut -c1-16); \
   if [ "$$digest" != "$$(cat $(1)/inputs.digest 2>/dev/null)" ]; then \
     echo "flow inputs changed: starting the layout again"; $(3) clean_floorplan clean_place clean_cts clean_route clean_finish; \
@@ -80,7 +84,7 @@ demod_top-synth: views
 	$(TOP_FLOW) $(TOP_RESULTS)/1_2_yosys.v
 	@$(call count_cells,demod_top,$(TOP_REPORTS)/synth_stat.txt) | tee $(TOP_WORK)/synth_cells.txt
 
-demod_top-floorplan: demod_top-synth carrier_demod-views
+demod_top-floorplan: demod_top-synth carrier_demod-eco
 	@$(call restart_if_changed,$(TOP_RESULTS),$(TOP_INPUTS),$(TOP_FLOW))
 	$(TOP_FLOW) floorplan
 
@@ -97,14 +101,19 @@ demod_top-cts: demod_top-place
 demod_top-route: demod_top-cts
 	$(TOP_FLOW) route
 
+# The partition's GDS comes from its own run and joins the top's cells only in the GDS merge
+TOP_GDS_FILES = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+  $(foreach macro,RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(macro).gds) \
+  $(CARRIER_FINAL)/6_final.gds
+
 demod_top-final: demod_top-route
-	$(TOP_FLOW) finish
+	$(TOP_FLOW) GDS_FILES="$(TOP_GDS_FILES)" finish
 
 # Checks of a level's final layout: banned cells in its netlist and GDS, floorplan, scan and keep-out targets
 .PHONY: carrier_demod-layout-checks demod_top-layout-checks
 carrier_demod-layout-checks:
-	$(FLOW_PYTHON) scripts/check_banned_cells.py $(CARRIER_RESULTS)/6_final.v $(CARRIER_RESULTS)/6_final.gds
-	$(FLOW_PYTHON) scripts/check_floorplan.py carrier_demod --placed $(CARRIER_RESULTS)/6_final.odb
+	$(FLOW_PYTHON) scripts/check_banned_cells.py $(CARRIER_FINAL)/6_final.v $(CARRIER_FINAL)/6_final.gds
+	$(FLOW_PYTHON) scripts/check_floorplan.py carrier_demod --placed $(CARRIER_FINAL)/6_final.odb
 
 demod_top-layout-checks:
 	$(FLOW_PYTHON) scripts/check_banned_cells.py $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.gds
@@ -119,3 +128,35 @@ flow-ci: views
 	$(CARRIER_FLOW) RUN_SCRIPT=$(CURDIR)/flow/scripts/ci_check.tcl RUN_LOG_NAME_STEM=ci_check run
 	grep -q "^FLOW CHECK PASS" $(CARRIER_WORK)/logs/ihp-sg13g2/carrier_demod/base/ci_check.log
 	$(FLOW_PYTHON) scripts/check_floorplan.py carrier_demod --placed $(CARRIER_RESULTS)/3_3_place_gp.odb
+
+# Routed ECO of the partition in a variant of its own, from the finished layout through the stock report, GDS and views.
+# It runs again when the content of the script or of the finished layout changes.
+CARRIER_ECO_THREADS = 4
+CARRIER_ECO_RESULTS = $(CARRIER_FINAL)
+CARRIER_ECO_INPUTS = flow/scripts/carrier_eco.tcl $(addprefix $(CARRIER_RESULTS)/,6_final.odb 6_final.sdc 6_final.spef 1_2_yosys.v)
+CARRIER_ECO_FLOW = $(MAKE) -C $(FLOW_HOME) --no-print-directory NUM_CORES=$(CARRIER_ECO_THREADS) \
+  DESIGN_CONFIG=$(CURDIR)/flow/carrier_demod/config.mk WORK_HOME=$(CARRIER_WORK) FLOW_VARIANT=eco
+
+.PHONY: carrier_demod-eco carrier_demod-eco-run
+carrier_demod-eco: carrier_demod-final
+	@digest=$$(cat $(CARRIER_ECO_INPUTS) | sha256sum | cut -c1-16); \
+	if [ "$$digest" = "$$(cat $(CARRIER_ECO_RESULTS)/inputs.digest 2>/dev/null)" ]; then \
+	  echo "partition ECO up to date"; \
+	else \
+	  $(MAKE) --no-print-directory carrier_demod-eco-run && echo $$digest > $(CARRIER_ECO_RESULTS)/inputs.digest; \
+	fi
+
+carrier_demod-eco-run:
+# Clear the variant's outputs first. The run target pipes OpenROAD through tee, which hides its exit status, so only a
+# fresh 6_1_fill.odb shows that the ECO finished.
+	rm -f $(CARRIER_ECO_RESULTS)/6_* $(CARRIER_ECO_RESULTS)/carrier_demod* $(CARRIER_ECO_RESULTS)/inputs.digest
+	mkdir -p $(CARRIER_ECO_RESULTS)
+# Give the variant the synthesis netlist too, which sign-off reads from the same folder
+	cp $(CARRIER_RESULTS)/1_2_yosys.v $(CARRIER_ECO_RESULTS)/1_2_yosys.v
+	ECO_SOURCE=$(CARRIER_RESULTS) $(CARRIER_ECO_FLOW) RUN_SCRIPT=$(CURDIR)/flow/scripts/carrier_eco.tcl \
+	  RUN_LOG_NAME_STEM=5_4_eco run
+	test -s $(CARRIER_ECO_RESULTS)/6_1_fill.odb
+	cp $(CARRIER_ECO_RESULTS)/6_1_fill.sdc $(CARRIER_ECO_RESULTS)/6_final.sdc
+	$(CARRIER_ECO_FLOW) do-6_report do-gds
+	$(MAKE) --no-print-directory carrier_demod-abstract FLOW_VARIANT=eco ABSTRACT_STAGE=6_final \
+	  FLOW_THREADS=$(CARRIER_ECO_THREADS) CARRIER_RESULTS=$(CARRIER_ECO_RESULTS)

@@ -4,7 +4,7 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 top_results=build/demod_top/results/ihp-sg13g2/demod_top/base
-carrier_results=build/carrier_demod/results/ihp-sg13g2/carrier_demod/base
+carrier_results=build/carrier_demod/results/ihp-sg13g2/carrier_demod/eco
 top_odb=$top_results/6_final.odb
 top_netlist=$top_results/6_final.v
 carrier_odb=$carrier_results/6_final.odb

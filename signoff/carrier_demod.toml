@@ -4,7 +4,7 @@ design = "designs/carrier_demod.json"
 
 [vars]
 build = "build/carrier_demod"
-results = "build/carrier_demod/results/ihp-sg13g2/carrier_demod/base"
+results = "build/carrier_demod/results/ihp-sg13g2/carrier_demod/eco"
 
 [files]
 synth = "$results/1_2_yosys.v"

@@ -5,7 +5,7 @@ design = "design.json"
 [vars]
 build = "build/demod_top"
 results = "build/demod_top/results/ihp-sg13g2/demod_top/base"
-carrier = "build/carrier_demod/results/ihp-sg13g2/carrier_demod/base"
+carrier = "build/carrier_demod/results/ihp-sg13g2/carrier_demod/eco"
 
 [files]
 synth = "$results/1_2_yosys.v"

@@ -5,8 +5,8 @@ DESIGN_JSON = $(CONFIG_DIR)/../../design.json
 # The partition's RTL is read for its ports, so its slot-buffer SRAM must be known here too
 SRAM_MACROS = RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
 
-# placed partition abstract
-PARTITION_RESULTS = $(CONFIG_DIR)/../../build/carrier_demod/results/ihp-sg13g2/carrier_demod/base
+# the partition after its routed ECO
+PARTITION_RESULTS = $(CONFIG_DIR)/../../build/carrier_demod/results/ihp-sg13g2/carrier_demod/eco
 BLOCK_LEFS = $(PARTITION_RESULTS)/carrier_demod.lef
 BLOCK_SLOW_LIBS = $(PARTITION_RESULTS)/carrier_demod_slow.lib
 BLOCK_FAST_LIBS = $(PARTITION_RESULTS)/carrier_demod_fast.lib

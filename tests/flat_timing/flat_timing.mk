@@ -7,7 +7,7 @@ FLAT_TOP_PLACED = $(BUILD)/demod_top/results/ihp-sg13g2/demod_top/base/3_place.o
 FLAT_CARRIER_PLACED = $(BUILD)/carrier_demod/results/ihp-sg13g2/carrier_demod/base/3_place.odb
 
 HOLD_SHARE = openroad -python -no_init -no_splash -exit scripts/hold_share.py
-HOLD_SHARE_CARRIER_ODB ?= $(BUILD)/carrier_demod/results/ihp-sg13g2/carrier_demod/base/6_final.odb
+HOLD_SHARE_CARRIER_ODB ?= $(BUILD)/carrier_demod/results/ihp-sg13g2/carrier_demod/eco/6_final.odb
 HOLD_SHARE_TOP_ODB ?= $(BUILD)/demod_top/results/ihp-sg13g2/demod_top/base/6_final.odb
 HOLD_SHARE_TEST = $(BUILD)/hold_share_test
 

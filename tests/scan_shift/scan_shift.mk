@@ -2,7 +2,7 @@
 
 PYTHON               ?= python3
 BUILD                ?= build
-SCAN_CARRIER_NETLIST ?= $(BUILD)/carrier_demod/results/ihp-sg13g2/carrier_demod/base/6_final.v
+SCAN_CARRIER_NETLIST ?= $(BUILD)/carrier_demod/results/ihp-sg13g2/carrier_demod/eco/6_final.v
 SCAN_TOP_NETLIST     ?= $(BUILD)/demod_top/results/ihp-sg13g2/demod_top/base/6_final.v
 SCAN_SHIFT_DIR       ?= $(BUILD)/scan_shift
 SCAN_SHIFT_JOBS      ?= 4
