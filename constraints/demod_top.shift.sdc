@@ -80,13 +80,3 @@ set_max_delay 8.0 -ignore_clock_latency -from [get_cells -hierarchical *held_rda
 # Drop hold on the held read data
 set_false_path -hold -from [get_cells -hierarchical *held_rdata*] -to [get_clocks clk_fab]
 
-# Bound the demod reset state into the reset pins of its fabric-side synchronizer
-set_max_delay 8.0 -ignore_clock_latency -to [get_pins -hierarchical *u_demod_state_sync*/RESET_B]
-# Drop removal there
-set_false_path -hold -to [get_pins -hierarchical *u_demod_state_sync*/RESET_B]
-
-# Test mode passes the demod reset state straight through its synchronizer. Bound that path at the fabric register
-# that samples it.
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_demod] -to [get_pins -hierarchical *demod_up*/D]
-# Drop hold on the bypassed demod reset state
-set_false_path -hold -from [get_clocks clk_demod] -to [get_pins -hierarchical *demod_up*/D]

@@ -40,7 +40,10 @@ count_cells = awk '$$NF ~ /^(sg13g2_|RM_|carrier_demod$$)/ {cells += $$1} $$NF ~
 
 .PHONY: carrier_demod-synth carrier_demod-floorplan carrier_demod-place carrier_demod-abstract
 .PHONY: carrier_demod-cts carrier_demod-route carrier_demod-final carrier_demod-views
-.PHONY: demod_top-synth demod_top-floorplan demod_top-place demod_top-cts demod_top-route demod_top-final flow-ci
+.PHONY: demod_top-synth demod_top-floorplan demod_top-place demod_top-cts demod_top-route demod_top-final flow-ci layout
+
+# Every layout result from the committed files: the partition and its ECO, then the top and its ECO
+layout: demod_top-eco
 
 carrier_demod-synth: views
 	$(CARRIER_FLOW) synth
@@ -116,8 +119,8 @@ carrier_demod-layout-checks:
 	$(FLOW_PYTHON) scripts/check_floorplan.py carrier_demod --placed $(CARRIER_FINAL)/6_final.odb
 
 demod_top-layout-checks:
-	$(FLOW_PYTHON) scripts/check_banned_cells.py $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.gds
-	$(FLOW_PYTHON) scripts/check_floorplan.py demod_top --placed $(TOP_RESULTS)/6_final.odb
+	$(FLOW_PYTHON) scripts/check_banned_cells.py $(TOP_FINAL)/6_final.v $(TOP_FINAL)/6_final.gds
+	$(FLOW_PYTHON) scripts/check_floorplan.py demod_top --placed $(TOP_FINAL)/6_final.odb
 
 # Partition through global placement, then the flow's own checks and the floorplan and scan targets
 flow-ci: views
@@ -160,3 +163,33 @@ carrier_demod-eco-run:
 	$(CARRIER_ECO_FLOW) do-6_report do-gds
 	$(MAKE) --no-print-directory carrier_demod-abstract FLOW_VARIANT=eco ABSTRACT_STAGE=6_final \
 	  FLOW_THREADS=$(CARRIER_ECO_THREADS) CARRIER_RESULTS=$(CARRIER_ECO_RESULTS)
+
+# Routed ECO of the top in a variant of its own: port buffers, drivers near their slew or load limit, and hold at
+# both corners, timed from the routed extraction with capacitance scaled by 1.12 (slow) and 0.88 (fast)
+TOP_FINAL = $(TOP_WORK)/results/ihp-sg13g2/demod_top/eco
+TOP_ECO_INPUTS = flow/scripts/top_eco.tcl $(addprefix $(TOP_RESULTS)/,6_final.odb 6_final.sdc 6_final.spef 1_2_yosys.v)
+TOP_ECO_FLOW = $(MAKE) -C $(FLOW_HOME) --no-print-directory NUM_CORES=$(FLOW_THREADS) \
+  DESIGN_CONFIG=$(CURDIR)/flow/demod_top/config.mk WORK_HOME=$(TOP_WORK) FLOW_VARIANT=eco
+TOP_ECO_HOLD_MARGIN = 0.04
+
+.PHONY: demod_top-eco demod_top-eco-run
+demod_top-eco: demod_top-final
+	@digest=$$(cat $(TOP_ECO_INPUTS) | sha256sum | cut -c1-16); \
+	if [ "$$digest" = "$$(cat $(TOP_FINAL)/inputs.digest 2>/dev/null)" ]; then \
+	  echo "top ECO up to date"; \
+	else \
+	  $(MAKE) --no-print-directory demod_top-eco-run && echo $$digest > $(TOP_FINAL)/inputs.digest; \
+	fi
+
+demod_top-eco-run:
+	rm -f $(TOP_FINAL)/6_* $(TOP_FINAL)/eco_*.spef $(TOP_FINAL)/inputs.digest
+	mkdir -p $(TOP_FINAL)
+	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_FINAL)/1_2_yosys.v
+	sed '0,/^\*C_UNIT/s/^\*C_UNIT .*/*C_UNIT 1.12 PF/' $(TOP_RESULTS)/6_final.spef > $(TOP_FINAL)/eco_slow.spef
+	sed '0,/^\*C_UNIT/s/^\*C_UNIT .*/*C_UNIT 0.88 PF/' $(TOP_RESULTS)/6_final.spef > $(TOP_FINAL)/eco_fast.spef
+	ECO_SOURCE=$(TOP_RESULTS) ECO_SLOW_SPEF=$(TOP_FINAL)/eco_slow.spef ECO_FAST_SPEF=$(TOP_FINAL)/eco_fast.spef \
+	  ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_FLOW) RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco.tcl \
+	  RUN_LOG_NAME_STEM=5_4_eco run
+	test -s $(TOP_FINAL)/6_1_fill.odb
+	cp $(TOP_FINAL)/6_1_fill.sdc $(TOP_FINAL)/6_final.sdc
+	$(TOP_ECO_FLOW) GDS_FILES="$(TOP_GDS_FILES)" do-6_report do-gds

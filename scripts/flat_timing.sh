@@ -3,7 +3,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-top_results=build/demod_top/results/ihp-sg13g2/demod_top/base
+top_results=build/demod_top/results/ihp-sg13g2/demod_top/eco
 carrier_results=build/carrier_demod/results/ihp-sg13g2/carrier_demod/eco
 top_odb=$top_results/6_final.odb
 top_netlist=$top_results/6_final.v

@@ -4,7 +4,7 @@ design = "design.json"
 
 [vars]
 build = "build/demod_top"
-results = "build/demod_top/results/ihp-sg13g2/demod_top/base"
+results = "build/demod_top/results/ihp-sg13g2/demod_top/eco"
 carrier = "build/carrier_demod/results/ihp-sg13g2/carrier_demod/eco"
 
 [files]
@@ -39,6 +39,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow replaces every flop with its mux-D twin and stitches the chains after placement"
+
+# AHB-Lite inputs that a word-only slave has no use for
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]"]
+reason = "every transfer served is a word, which AHB aligns, so the low address bits carry nothing; IDLE and BUSY differ from NONSEQ and SEQ in htrans[1] alone, and SEQ is served like NONSEQ"
 
 # Budgets that the specification leaves to the project
 [[timing.port]]

@@ -8,7 +8,7 @@ FLAT_CARRIER_PLACED = $(BUILD)/carrier_demod/results/ihp-sg13g2/carrier_demod/ba
 
 HOLD_SHARE = openroad -python -no_init -no_splash -exit scripts/hold_share.py
 HOLD_SHARE_CARRIER_ODB ?= $(BUILD)/carrier_demod/results/ihp-sg13g2/carrier_demod/eco/6_final.odb
-HOLD_SHARE_TOP_ODB ?= $(BUILD)/demod_top/results/ihp-sg13g2/demod_top/base/6_final.odb
+HOLD_SHARE_TOP_ODB ?= $(BUILD)/demod_top/results/ihp-sg13g2/demod_top/eco/6_final.odb
 HOLD_SHARE_TEST = $(BUILD)/hold_share_test
 
 .PHONY: flat-timing flat-timing-placed flat-timing-test hold-share-carrier hold-share-top hold-share-test

@@ -3,7 +3,7 @@
 PYTHON               ?= python3
 BUILD                ?= build
 SCAN_CARRIER_NETLIST ?= $(BUILD)/carrier_demod/results/ihp-sg13g2/carrier_demod/eco/6_final.v
-SCAN_TOP_NETLIST     ?= $(BUILD)/demod_top/results/ihp-sg13g2/demod_top/base/6_final.v
+SCAN_TOP_NETLIST     ?= $(BUILD)/demod_top/results/ihp-sg13g2/demod_top/eco/6_final.v
 SCAN_SHIFT_DIR       ?= $(BUILD)/scan_shift
 SCAN_SHIFT_JOBS      ?= 4
 
