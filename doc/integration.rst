@@ -46,5 +46,7 @@ Views
 
 ``make views`` writes the approved-cell Liberty (three corners), LEF and Verilog into ``build/views`` from the
 installed kit; synthesis and every later stage read only those. ``make carrier_demod-abstract`` writes the partition's
-abstract LEF and one Liberty view per corner, each in a session of its own. The routed GDS, netlists, parasitics and
-the hand-off views of both levels are not produced yet; the README's status says how far the flow has run.
+abstract LEF and one Liberty view per corner, each in a session of its own. The hand-off views of each level are
+those of its routed ECO variant (``results/ihp-sg13g2/LEVEL/eco``): ``6_final.gds``, ``6_final.odb``, ``6_final.v``,
+``6_final.spef`` and ``6_final.sdc``, and for the partition also ``carrier_demod.lef`` and
+``carrier_demod_{slow,typ,fast}.lib``. ``make layout`` builds all of them.

@@ -25,3 +25,14 @@ from ``signoff run --only`` on the variant. DRC (862 rules) and LVS passed on it
 checks (13 of 13). The timing views changed only at the scan ports (scan_in[0] pin load 141 to 3 fF, setup
 +0.33 ns and hold -0.33 ns; scan_out[1] clock-to-output +0.43 ns at the lowest load) and by 50 ps or less elsewhere.
 The LEF is unchanged. The next-worst SRAM input slew, A_DIN[56] at 0.546 ns, was already there and is untouched.
+
+::
+
+    stage 6_final (flow's extraction, nominal)
+    cells 18385
+    cell_area_um2 387741
+    hold_buffers 975
+    hold_area_share 0.0365
+    setup_wns_slow 0.508
+    hold_wns_fast 0.038
+    mean_register_arrival_clk_demod 1.917

@@ -4,8 +4,7 @@ Runs
 Slow corner (1.08 V, 125 C, 5% OCV) for setup, fast corner for hold. Placed stages have ideal clocks and placement
 parasitics; clock-tree stages have the built tree and placement parasitics; routed stages have the flow's extraction.
 Overflow is the global router's; DRC is the detailed router's count at the end. Area is the standard-cell area of the
-stage. Each run has a record beside this table. Runs signoff-1 and signoff-2 are whole sign-off runs. Run top-route-4 was in detailed routing when the table was
-last written.
+stage. Each run has a record beside this table. Runs signoff-1 to signoff-3 are whole sign-off runs. Runs carrier-eco-1 and top-eco-1 are routed ECOs.
 
 ================ ============= ========= ======== ======== ========= ======== ======= ========== ==========
 Run              Level         Stage     WNS (ns) TNS (ns) Hold (ns) Overflow DRC     Area (um2) Cells
@@ -24,6 +23,10 @@ top-route-1      demod_top     tree      -0.840   -38.656  +0.007    772      no
 top-route-2      demod_top     tree      -3.766   -788.435 -0.280    not run  not run 783,149    41,874
 top-route-3      demod_top     tree      -0.014   -0.036   +0.069    see rec. not run 803,514    43,678
 top-route-4a     demod_top     placed    -0.144   -0.881   -0.276    833      not run 669,838    38,754
-top-route-4      demod_top     placed    -0.474   -16.219  -0.274    0        running 671,629    38,866
-top-route-4      demod_top     tree      -0.295   -1.693   +0.069    0        running 813,452    44,636
+top-route-4      demod_top     placed    -0.474   -16.219  -0.274    0        not run 671,629    38,866
+top-route-4      demod_top     tree      -0.295   -1.693   +0.069    0        not run 813,452    44,636
+top-route-5      demod_top     routed    +0.109   0.000    -0.093    0        0       812,546    45,517
+carrier-eco-1    carrier_demod routed    +0.508   0.000    +0.038    0        0       387,741    18,385
+top-route-6      demod_top     routed    +0.213   0.000    +0.021    0        0       812,717    45,520
+top-eco-1        demod_top     routed    +0.212   0.000    +0.048    0        0       813,713    45,589
 ================ ============= ========= ======== ======== ========= ======== ======= ========== ==========

@@ -138,6 +138,8 @@ def check_utilization(check, level, start_block, settings):
 
 
 def check_keepout(check, block):
+    import odb
+
     die = box_um(block, block.getDieArea())
     keepout = (die[0] + KEEPOUT_X * (die[2] - die[0]), die[1] + KEEPOUT_Y * (die[3] - die[1]), die[2], die[3])
     intruders = [inst.getName() for inst in block.getInsts()
@@ -158,9 +160,16 @@ def check_keepout(check, block):
                 if layer.getRoutingLevel() < top_level and overlaps(box_um(block, shape), keepout):
                     shapes.append(f"{net.getName()} {layer.getName()}")
         if net.getWire() is not None and net.getSigType() not in ("POWER", "GROUND"):
-            wire_box = net.getWire().getBBox()
-            if wire_box and overlaps(box_um(block, wire_box), keepout):
-                shapes.append(f"{net.getName()} wire")
+            # Walk the routed shapes, since the wire's own bounding box is an optional that the bindings can't read
+            paths = odb.dbWirePathItr()
+            paths.begin(net.getWire())
+            path = odb.dbWirePath()
+            shape = odb.dbWirePathShape()
+            while paths.getNextPath(path):
+                while paths.getNextShape(shape):
+                    level = shape.layer.getRoutingLevel() if shape.layer else 0
+                    if level < top_level and overlaps(box_um(block, shape.shape.getBox()), keepout):
+                        shapes.append(f"{net.getName()} {shape.layer.getName()}")
     for bterm in block.getBTerms():
         for layer, box in pin_boxes(block, bterm):
             if tech.findLayer(layer).getRoutingLevel() < top_level and overlaps(box, keepout):

@@ -13,9 +13,10 @@ HOLD_SHARE_TEST = $(BUILD)/hold_share_test
 
 .PHONY: flat-timing flat-timing-placed flat-timing-test hold-share-carrier hold-share-top hold-share-test
 
-# Both levels' final layouts, flat, in every mode at the slow and fast corners
+# Both levels' final layouts, flat, in every mode at the slow and fast corners. The netlists are written from the
+# databases, since the flow's final netlist leaves out the antenna diodes that the parasitics name.
 flat-timing: views
-	bash scripts/flat_timing.sh --out $(FLAT_TIMING_OUT) $(FLAT_TIMING_ARGS)
+	bash scripts/flat_timing.sh --netlist-from-odb --out $(FLAT_TIMING_OUT) $(FLAT_TIMING_ARGS)
 
 # The placed databases with estimated wires. Before the clock tree their slack means little, but every other step runs.
 flat-timing-placed: views

@@ -7,15 +7,15 @@ slot buffer. The shared top (`demod_top`) tests every slot against preamble hypo
 decovers the data of each detected packet and streams it to the turbo decoder. Control is through an AHB-Lite
 register port. The design has 14 SRAMs: three in each partition and two at the top.
 
-<img src="runs/img/top_route_4_placed.png" alt="demod_top after placement" width="480">
+<img src="runs/img/top_eco_1.png" alt="demod_top, final layout" width="560">
 
-The picture shows the top after placement in run `top-route-4` (four partitions west, the top column east with the
-two elastic-buffer SRAMs at its south-east, the trim-fuse keep-out at the north-east corner).
+The picture shows the final top of run `top-eco-1` (four partitions west, the top column east with the two
+elastic-buffer SRAMs at its south-east, the trim-fuse keep-out at the north-east corner).
 
-**Status.** The design is not signed off. The partition is routed to GDS at the real clock, and its whole sign-off
-run is SIGNOFF OPEN on three electrical misses (`runs/signoff-2.rst`). The top is placed, has its clock tree and
-routes globally with no overflow, and was still in detailed routing (run `top-route-4`) when this was written, so it
-has no GDS and no sign-off run on a routed layout yet. Every open item stands in `signoff/pending` with its figure.
+**Status.** The design is not signed off. The partition, after its routed ECO, passes its whole sign-off run
+(SIGNOFF PASS, run `signoff-3`). The top is routed to GDS on the partition's final views with no router or antenna
+violation (run `top-route-6`) and then through its own routed ECO (run `top-eco-1`); its whole sign-off run is
+recorded in `runs/` once it has finished. Every open item stands in `signoff/pending` with its figure.
 
 **RTL freeze.** The RTL is frozen at commit `e2bffc5` ("Select each bank's input vector from a local register"). After it, an RTL change needs a reason from a report, a
 review or a failing test, named in its commit.
@@ -27,21 +27,21 @@ with 5% OCV; hold is at the fast corner, 1.32 V, -40 C.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Demod clock | 117.96 MHz (8.477 ns) | partition routed: setup +0.469 ns; top: -0.474 ns placed, -0.295 ns after the tree (3.5% of the period) | signoff-2, top-route-4 |
-| Hold | 0 | partition routed: +0.020 ns at the fast corner; top after the tree: +0.069 ns | signoff-2, top-route-4 |
-| Partition clock insertion | 3.0 ns at slow | 1.86 ns mean, 0.28 ns skew, SRAMs 0.37 to 0.57 ns early | signoff-2, carrier-route-3 |
+| Demod clock | 117.96 MHz (8.477 ns) | partition: setup +0.481 ns; top after its ECO: +0.212 ns in the flow's extraction; flat over both levels: -0.008 ns | signoff-3, top-eco-1 |
+| Hold | 0 | partition: +0.051 ns at the fast corner; top after its ECO: +0.048 ns in the flow's extraction; flat: -0.085 ns | signoff-3, top-eco-1 |
+| Partition clock insertion | 3.0 ns at slow | 1.86 ns mean, 0.28 ns skew, SRAMs 0.37 to 0.57 ns early | signoff-3 |
 | Transforms of both banks per 1,000 cycles | at least 999 | 1000 | bench, workload run |
 | Sample overruns at 1.2288 Mcps | 0 | 0 at both levels | bench, workload runs |
-| Placed cells over all levels | about 79,000 | 104,282 placed (4 x 16,354 + 38,866), 118,156 after the trees (4 x 18,380 + 44,636) | carrier-route-3, top-route-4 |
-| Starting utilization | 52% partition, 54% top | 52.3% (partition), 53.1% (top column) | carrier-route-3, top-route-4 |
-| Die aspect | 1.3:1 | 1.3000 (3,120.5 x 2,400.3 um) | top-route-4 |
-| Banned cells | 0 | 0 in the partition's final netlist and GDS; 0 in the top's synthesized and placed netlists | carrier-route-3, top-route-4 |
-| Static IR drop | 3% per rail (2.0% partition, 1.0% top) | partition 0.072%; top not measured yet | signoff-2 |
-| Hold buffers | under 10% of cell area | partition 3.65% routed; top 6.1% after the tree | carrier-route-3, top-route-4 |
-| Routing, DRC, LVS | clean | partition: 0 router violations, DRC 0, LVS clean; top: detailed routing not finished | signoff-2, top-route-4 |
-| Scan chains | every chain shifts | partition final netlist and the top's placed netlist: all chains, 0 mismatches | carrier-route-3, top-route-4 |
-| Coverage | 90% lines and branches | partition 99.4% / 98.9%, top 98.0% / 95.8% | signoff-2, CI |
-| Mutants | 85% of 30, 70% of 20 | partition 30 / 30 and 18 / 20, top 28 / 30 and 18 / 20 | signoff-2, CI |
+| Placed cells over all levels | about 79,000 | 104,123 placed (4 x 16,354 + 38,707), 119,129 in the final layouts (4 x 18,385 + 45,589) | carrier-route-3, top-route-6, top-eco-1 |
+| Starting utilization | 52% partition, 54% top | 52.3% (partition), 53.1% (top column) | carrier-route-3, top-route-6 |
+| Die aspect | 1.3:1 | 1.3000 (3,120.5 x 2,400.3 um) | top-eco-1 |
+| Banned cells | 0 | 0 in both final netlists and GDS | carrier-eco-1, top-eco-1 |
+| Static IR drop | 3% per rail (2.0% partition, 1.0% top) | partition 0.072% | signoff-3 |
+| Hold buffers | under 10% of cell area | partition 3.65%, top 4.94% | carrier-eco-1, top-eco-1 |
+| Routing, DRC, LVS | clean | partition: 0 router violations, DRC 0, LVS clean; top: 0 router and 0 antenna violations | signoff-3, top-eco-1 |
+| Scan chains | every chain shifts | both final netlists: all ten chains, 0 mismatches | carrier-eco-1, top-eco-1 |
+| Coverage | 90% lines and branches | partition 99.4% / 98.9%, top 98.0% / 95.8% | signoff-3, CI |
+| Mutants | 85% of 30, 70% of 20 | partition 30 / 30 and 18 / 20, top 28 / 30 and 18 / 20 | signoff-3, CI |
 
 ## Layout of the repository
 
@@ -73,8 +73,8 @@ The test command is `make test`, which `.ci/run` calls.
 | Command | What it does |
 |---|---|
 | `make test` | everything CI runs: views, banned-cell check self-test, model self-test, cases regenerated and compared, the exhaustive energy-sum test, `signoff run --only lock,design,bench` at both levels, `signoff run --early` at both levels, the partition through global placement with the flow and floorplan checks, the four-state check, and mutants with coverage at both levels |
-| `make demod_top-final` | every layout result from the committed files: the partition through GDS and its three timing views (`carrier_demod-views`), then the top through GDS |
-| `make carrier_demod-final`, `make carrier_demod-views` | the partition alone to GDS, and its views, one corner a session |
+| `make layout` | every layout result from the committed files: the partition through GDS, its routed ECO and three timing views (`carrier_demod-eco`), then the top through GDS and its routed ECO (`demod_top-eco`) |
+| `make carrier_demod-final`, `make carrier_demod-eco`, `make demod_top-final` | single levels and stages: the partition to GDS, its ECO variant with its views (one corner a session), the top to GDS before its ECO |
 | `make carrier_demod-layout-checks`, `make demod_top-layout-checks` | banned cells in the final netlist and GDS, floorplan, keep-out, pin, channel, layer and scan targets on the final layout |
 | `make scan-shift`, `make flat-timing`, `make hold-share-carrier`, `make hold-share-top` | scan-shift simulation of every chain, flat timing of both levels, hold-buffer share |
 | `make scan-shift-test`, `make flat-timing-test`, `make hold-share-test` | each of those checks on bad inputs, which must fail |
@@ -82,5 +82,7 @@ The test command is `make test`, which `.ci/run` calls.
 | `make bench`, `make mutants`, `make early`, `make four-state`, `make energy-sum-test` | single steps |
 
 A layout stage starts again when the content of its level's flow settings, hooks or constraints changes (a digest in
-the results folder), not when only their dates do. `build/` holds every generated file; make it a link to a folder
+the results folder), not when only their dates do. An ECO variant runs again when its script or the routed layout it
+starts from changes. The partition's sign-off, the top's layout and the checks of both final layouts read the ECO
+variants (`results/.../eco`). `build/` holds every generated file; make it a link to a folder
 outside the checkout if results should survive a new checkout.
