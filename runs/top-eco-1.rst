@@ -61,3 +61,9 @@ stopped on 8,597 annotation warnings; ``make flat-timing`` now writes both netli
 
 .. image:: img/top_eco_1.png
    :width: 600
+
+The kit's antenna deck with diodes counted only where they are joined, which shows antennas at the partitions' edges
+that sign-off's own antenna check does not see, ran on this layout's GDS in 27 minutes. It reports one net, with
+cumulative-metal ratios of 213.8 on Metal2 and 214.7 from Metal1 up (limit 200) at two gates near (195, 427) um;
+the partition's own GDS gives the same net and ratios alone. No other net of the top or at a partition edge is
+reported.
