@@ -4,7 +4,7 @@ Runs
 Slow corner (1.08 V, 125 C, 5% OCV) for setup, fast corner for hold. Placed stages have ideal clocks and placement
 parasitics; clock-tree stages have the built tree and placement parasitics; routed stages have the flow's extraction.
 Overflow is the global router's; DRC is the detailed router's count at the end. Area is the standard-cell area of the
-stage. Each run has a record beside this table. Runs signoff-1 to signoff-3 are whole sign-off runs. Runs carrier-eco-1 and top-eco-1 are routed ECOs.
+stage. Each run has a record beside this table. Runs signoff-1 to signoff-4 are whole sign-off runs. Runs carrier-eco-1 and top-eco-1 are routed ECOs.
 
 ================ ============= ========= ======== ======== ========= ======== ======= ========== ==========
 Run              Level         Stage     WNS (ns) TNS (ns) Hold (ns) Overflow DRC     Area (um2) Cells

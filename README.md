@@ -13,9 +13,11 @@ The picture shows the final top of run `top-eco-1` (four partitions west, the to
 elastic-buffer SRAMs at its south-east, the trim-fuse keep-out at the north-east corner).
 
 **Status.** The design is not signed off. The partition, after its routed ECO, passes its whole sign-off run
-(SIGNOFF PASS, run `signoff-3`). The top is routed to GDS on the partition's final views with no router or antenna
-violation (run `top-route-6`) and then through its own routed ECO (run `top-eco-1`); its whole sign-off run is
-recorded in `runs/` once it has finished. Every open item stands in `signoff/pending` with its figure.
+(SIGNOFF PASS, run `signoff-3`). The top, routed to GDS on the partition's final views and closed by its own routed
+ECO (runs `top-route-6`, `top-eco-1`), passes 29 checks of its whole sign-off run, setup, hold, LVS and the
+partition's levels among them, and fails DRC with 315 markers where its rows abut the two FIFO SRAMs (run
+`signoff-4`). Flat timing of both final layouts misses hold by up to 0.085 ns. Every open item stands in
+`signoff/pending` with its figure.
 
 **RTL freeze.** The RTL is frozen at commit `e2bffc5` ("Select each bank's input vector from a local register"). After it, an RTL change needs a reason from a report, a
 review or a failing test, named in its commit.
@@ -27,21 +29,21 @@ with 5% OCV; hold is at the fast corner, 1.32 V, -40 C.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Demod clock | 117.96 MHz (8.477 ns) | partition: setup +0.481 ns; top after its ECO: +0.212 ns in the flow's extraction; flat over both levels: -0.008 ns | signoff-3, top-eco-1 |
-| Hold | 0 | partition: +0.051 ns at the fast corner; top after its ECO: +0.048 ns in the flow's extraction; flat: -0.085 ns | signoff-3, top-eco-1 |
+| Demod clock | 117.96 MHz (8.477 ns) | partition: setup +0.481 ns; top: +0.137 ns; flat over both levels: -0.008 ns | signoff-3, signoff-4, top-eco-1 |
+| Hold | 0 | partition: +0.051 ns at the fast corner; top: +0.063 ns; flat over both levels: -0.085 ns | signoff-3, signoff-4, top-eco-1 |
 | Partition clock insertion | 3.0 ns at slow | 1.86 ns mean, 0.28 ns skew, SRAMs 0.37 to 0.57 ns early | signoff-3 |
 | Transforms of both banks per 1,000 cycles | at least 999 | 1000 | bench, workload run |
 | Sample overruns at 1.2288 Mcps | 0 | 0 at both levels | bench, workload runs |
 | Placed cells over all levels | about 79,000 | 104,123 placed (4 x 16,354 + 38,707), 119,129 in the final layouts (4 x 18,385 + 45,589) | carrier-route-3, top-route-6, top-eco-1 |
 | Starting utilization | 52% partition, 54% top | 52.3% (partition), 53.1% (top column) | carrier-route-3, top-route-6 |
-| Die aspect | 1.3:1 | 1.3000 (3,120.5 x 2,400.3 um) | top-eco-1 |
+| Die aspect | 1.3:1 | 1.3000 (3,120.5 x 2,400.3 um) | signoff-4 |
 | Banned cells | 0 | 0 in both final netlists and GDS | carrier-eco-1, top-eco-1 |
-| Static IR drop | 3% per rail (2.0% partition, 1.0% top) | partition 0.072% | signoff-3 |
+| Static IR drop | 3% per rail (2.0% partition, 1.0% top) | partition 0.072%, top 0.142% | signoff-3, signoff-4 |
 | Hold buffers | under 10% of cell area | partition 3.65%, top 4.94% | carrier-eco-1, top-eco-1 |
-| Routing, DRC, LVS | clean | partition: 0 router violations, DRC 0, LVS clean; top: 0 router and 0 antenna violations | signoff-3, top-eco-1 |
+| Routing, DRC, LVS | clean | partition: 0 router violations, DRC 0, LVS clean; top: 0 router violations, LVS clean, DRC 315 markers at the FIFO SRAMs' west edges | signoff-3, signoff-4 |
 | Scan chains | every chain shifts | both final netlists: all ten chains, 0 mismatches | carrier-eco-1, top-eco-1 |
-| Coverage | 90% lines and branches | partition 99.4% / 98.9%, top 98.0% / 95.8% | signoff-3, CI |
-| Mutants | 85% of 30, 70% of 20 | partition 30 / 30 and 18 / 20, top 28 / 30 and 18 / 20 | signoff-3, CI |
+| Coverage | 90% lines and branches | partition 99.4% / 98.9%, top 98.0% / 95.8% | signoff-3, signoff-4 |
+| Mutants | 85% of 30, 70% of 20 | partition 30 / 30 and 18 / 20, top 28 / 30 and 18 / 20 | signoff-3, signoff-4 |
 
 ## Layout of the repository
 
