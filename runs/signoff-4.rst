@@ -22,8 +22,9 @@ Every marker lies on a vertical line at x 2699.4 to 2699.9 um, y 197 to 548 um: 
 (x 2699.52 um, u_ram_even at y 43.7 to 235.0, u_ram_odd at y 394.6 to 586.0). The top's rows are cut around the
 macros with no horizontal halo (ROW_HALO = 0 10.5), so 222 standard cells and the fill end exactly at the SRAM's
 edge, and their Metal1, NWell and nBuLay shapes meet the macro's. The partition cuts its rows 6 um from its SRAMs and
-is clean. The row halo needs a horizontal part at the top too, and the top a new layout; neither was run. The miss
-stands in the pending list.
+is clean. The top's configuration now keeps its rows 6 um from the macros' sides as well (ROW_HALO = 6 10.5). A placement
+with it (39,150 cells, setup +0.029 ns with ideal clocks, 17 of 17 floorplan items) left no cell within 6 um of
+either SRAM's side; that layout was not routed or signed off in this run, and the miss stands in the pending list.
 
 From the same run: the top's registers see a mean clock arrival of 3.59 ns at the slow corner, and every port
 register lies within the 500 ps that the clocks check allows with macros (port skew 0.25 ns).

@@ -24,7 +24,9 @@ export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/top_macros.tcl
 export SRAM_GAP = 160
 export IO_CONSTRAINTS = $(FLOW_SCRIPTS)/top_pins.tcl
 export TAPCELL_TCL = $(FLOW_SCRIPTS)/cut_rows.tcl
-export ROW_HALO = 0 10.5
+# Keep rows 6 um from the macros' sides too: cells and fill that abut an SRAM break its Metal1, NWell and nBuLay
+# spacing (run signoff-4)
+export ROW_HALO = 6 10.5
 export PDN_TCL = $(FLOW_SCRIPTS)/top_pdn.tcl
 export IO_PLACER_H = Metal3 Metal5
 export IO_PLACER_V = Metal2 Metal4
