@@ -28,11 +28,27 @@ LAYOUT_SCRIPTS = $(filter-out $(REPORT_SCRIPTS) $(ECO_SCRIPTS),$(wildcard flow/s
 CARRIER_INPUTS = flow/common.mk $(wildcard flow/carrier_demod/*) $(filter-out $(TOP_ONLY_SCRIPTS),$(LAYOUT_SCRIPTS)) \
   constraints/carrier_demod.func.sdc
 TOP_INPUTS = flow/common.mk $(wildcard flow/demod_top/*) $(LAYOUT_SCRIPTS) constraints/demod_top.func.sdc \
-  $(CARRIER_FINAL)/carrier_demod_slow.lib $(CARRIER_FINAL)/carrier_demod_fast.lib $(CARRIER_FINAL)/carrier_demod.lef
+  $(CARRIER_FINAL)/carrier_demod_slow.lib $(CARRIER_FINAL)/carrier_demod_fast.lib $(CARRIER_FINAL)/carrier_demod.lef \
+  $(CARRIER_FINAL)/carrier_demod_slow.clock $(CARRIER_FINAL)/carrier_demod_fast.clock
+# The stock flow compares dates, and a fresh checkout dates every file anew. When a stage group's inputs have the
+# content that its results were made from, they are dated back to $(SETTLED_DATE), so that the flow keeps those
+# results; when the content differs, the group's results are removed and made again.
+SETTLED_DATE = 2000-01-01 00:00:00
 restart_if_changed = digest=$$(cat $(2) 2>/dev/null | sha256sum | cut -c1-16); \
   if [ "$$digest" != "$$(cat $(1)/inputs.digest 2>/dev/null)" ]; then \
     echo "flow inputs changed: starting the layout again"; $(3) clean_floorplan clean_place clean_cts clean_route clean_finish; \
-    mkdir -p $(1); echo $$digest > $(1)/inputs.digest; fi
+    rm -f $(1)/1_synth.odb $(1)/1_synth.sdc; mkdir -p $(1); echo $$digest > $(1)/inputs.digest; \
+  else touch -d '$(SETTLED_DATE)' $(2); fi
+# The same for synthesis, whose inputs are the RTL, the restricted views and the level's settings and constraints
+SYNTH_SOURCES = design.json designs/carrier_demod.json $(wildcard rtl/*/*.sv) $(wildcard $(CURDIR)/build/views/*) \
+  flow/common.mk
+resynth_if_changed = digest=$$(cat $(2) 2>/dev/null | sha256sum | cut -c1-16); \
+  if [ "$$digest" != "$$(cat $(1)/synth.digest 2>/dev/null)" ]; then \
+    echo "synthesis inputs changed: synthesizing again"; $(3) clean_synth; \
+    mkdir -p $(1); echo $$digest > $(1)/synth.digest; \
+  else touch -d '$(SETTLED_DATE)' $(2); fi
+CARRIER_SYNTH_SOURCES = $(SYNTH_SOURCES) $(wildcard flow/carrier_demod/*) constraints/carrier_demod.func.sdc
+TOP_SYNTH_SOURCES = $(SYNTH_SOURCES) $(wildcard flow/demod_top/*) constraints/demod_top.func.sdc
 
 # Count cells of a synthesized netlist, with and without the mapper's buffers
 count_cells = awk '$$NF ~ /^(sg13g2_|RM_|carrier_demod$$)/ {cells += $$1} $$NF ~ /^sg13g2_buf_/ {buffers += $$1} \
@@ -46,6 +62,7 @@ count_cells = awk '$$NF ~ /^(sg13g2_|RM_|carrier_demod$$)/ {cells += $$1} $$NF ~
 layout: demod_top-eco
 
 carrier_demod-synth: views
+	@$(call resynth_if_changed,$(CARRIER_RESULTS),$(CARRIER_SYNTH_SOURCES),$(CARRIER_FLOW))
 	$(CARRIER_FLOW) synth
 	@$(call count_cells,carrier_demod,$(CARRIER_REPORTS)/synth_stat.txt) | tee $(CARRIER_WORK)/synth_cells.txt
 
@@ -76,14 +93,16 @@ carrier_demod-views: carrier_demod-final
 ABSTRACT_STAGE ?= 3_place
 carrier_demod-abstract:
 	for corner in slow typ fast; do \
-	  rm -f $(CARRIER_RESULTS)/carrier_demod_$$corner.lib; \
+	  rm -f $(CARRIER_RESULTS)/carrier_demod_$$corner.lib $(CARRIER_RESULTS)/carrier_demod_$$corner.clock; \
 	  $(CARRIER_FLOW) CORNERS=$$corner ABSTRACT_SOURCE=$(ABSTRACT_STAGE) \
 	    RUN_SCRIPT=$(CURDIR)/flow/scripts/write_abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner run; \
 	  test -s $(CARRIER_RESULTS)/carrier_demod_$$corner.lib || exit 1; \
+	  test -s $(CARRIER_RESULTS)/carrier_demod_$$corner.clock || exit 1; \
 	done
 	test -s $(CARRIER_RESULTS)/carrier_demod.lef
 
 demod_top-synth: views
+	@$(call resynth_if_changed,$(TOP_RESULTS),$(TOP_SYNTH_SOURCES),$(TOP_FLOW))
 	$(TOP_FLOW) $(TOP_RESULTS)/1_2_yosys.v
 	@$(call count_cells,demod_top,$(TOP_REPORTS)/synth_stat.txt) | tee $(TOP_WORK)/synth_cells.txt
 
@@ -124,6 +143,7 @@ demod_top-layout-checks:
 
 # Partition through global placement, then the flow's own checks and the floorplan and scan targets
 flow-ci: views
+	@$(call resynth_if_changed,$(CARRIER_RESULTS),$(CARRIER_SYNTH_SOURCES),$(CARRIER_FLOW))
 	$(CARRIER_FLOW) synth
 	@$(call restart_if_changed,$(CARRIER_RESULTS),$(CARRIER_INPUTS),$(CARRIER_FLOW))
 	$(CARRIER_FLOW) floorplan

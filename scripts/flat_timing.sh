@@ -16,6 +16,7 @@ reuse=""
 modes="func shift"
 corners="slow_1p08V_125C fast_1p32V_m40C"
 margin=0
+balance_limit=0.1
 threads=4
 out=build/flat_timing
 
@@ -32,6 +33,7 @@ usage: scripts/flat_timing.sh [options]
   --modes LIST            modes ($modes)
   --corners LIST          corners ($corners)
   --margin NS             least slack that passes ($margin)
+  --balance-limit NS      largest offset of a partition's mean register clock arrival from the top's ($balance_limit)
   --threads N             sessions at once ($threads)
   --out DIR               results ($out)
 EOF
@@ -49,6 +51,7 @@ while [ $# -gt 0 ]; do
     --modes) modes=$2; shift 2 ;;
     --corners) corners=$2; shift 2 ;;
     --margin) margin=$2; shift 2 ;;
+    --balance-limit) balance_limit=$2; shift 2 ;;
     --threads) threads=$2; shift 2 ;;
     --out) out=$2; shift 2 ;;
     -h|--help) usage; exit 0 ;;
@@ -231,7 +234,7 @@ run() {
   libraries=$(liberty $corner | tr '\n' ' ')
   need $libraries "$parasitics/top_$corner.spef" "$parasitics/carrier_$corner.spef"
   echo "flat timing: timing $mode at $corner"
-  FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_LIBERTY=$libraries FLAT_OUT=$work FLAT_MARGIN=$margin \
+  FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_LIBERTY=$libraries FLAT_OUT=$work FLAT_MARGIN=$margin FLAT_BALANCE_LIMIT=$balance_limit \
     FLAT_TOP_NETLIST=$top_netlist FLAT_CARRIER_NETLIST=$carrier_netlist \
     FLAT_TOP_SPEF=$parasitics/top_$corner.spef FLAT_CARRIER_SPEF=$parasitics/carrier_$corner.spef \
     FLAT_INSTANCES="u_car0 u_car1 u_car2 u_car3" FLAT_SDC=constraints/demod_top.$mode.sdc \
@@ -274,7 +277,7 @@ value() {
   awk -v key="$1" '$1 == key {print $2}' "$2"
 }
 {
-  printf '%-6s %-16s %10s %10s %15s %15s  %s\n' mode corner setup_ns hold_ns crossing_setup crossing_hold result
+  printf '%-6s %-16s %10s %10s %15s %15s %11s  %s\n' mode corner setup_ns hold_ns crossing_setup crossing_hold balance_ns result
   for mode in $modes; do
     for corner in $corners; do
       file=$out/${mode}_$corner/summary.txt
@@ -283,11 +286,11 @@ value() {
         *" $mode $corner "*) result=FAIL ;;
       esac
       if [ -s "$file" ]; then
-        printf '%-6s %-16s %10s %10s %15s %15s  %s\n' $mode $corner "$(value setup_slack_ns "$file")" \
+        printf '%-6s %-16s %10s %10s %15s %15s %11s  %s\n' $mode $corner "$(value setup_slack_ns "$file")" \
           "$(value hold_slack_ns "$file")" "$(value crossing_setup_slack_ns "$file")" \
-          "$(value crossing_hold_slack_ns "$file")" $result
+          "$(value crossing_hold_slack_ns "$file")" "$(value balance_offset_ns "$file")" $result
       else
-        printf '%-6s %-16s %10s %10s %15s %15s  %s\n' $mode $corner - - - - FAIL
+        printf '%-6s %-16s %10s %10s %15s %15s %11s  %s\n' $mode $corner - - - - - FAIL
       fi
     done
   done

@@ -109,6 +109,54 @@ read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
 progress "constraints read"
 
+# Clock balance: the mean clock arrival at each partition's registers against the mean at the top's own registers,
+# for every clock that reaches both. The registers and their arrivals (midway between early and late) are those that
+# the constraints' port budgets count from. Flat, the block should have one register reference.
+set balance_limit $::env(FLAT_BALANCE_LIMIT)
+set balance_lines [list [format "%-10s %-10s %8s %12s %12s" clock group registers mean_ns offset_ns]]
+set balance_worst 0.0
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  lassign [::clock_arrival::measure $name] - pins means
+  if {![dict size $pins]} {
+    fail "clock $name reaches no register with a propagated arrival"
+    continue
+  }
+  set groups {}
+  dict for {pin corners} $pins {
+    set label [sta::get_full_name $pin]
+    set group top
+    foreach instance $instances {
+      if {[string match $instance/* $label]} {
+        set group $instance
+      }
+    }
+    foreach time [dict values $corners] {
+      dict lappend groups $group [sta::time_sta_ui $time]
+    }
+  }
+  if {![dict exists $groups top]} {
+    fail "clock $name reaches no register of the top"
+    continue
+  }
+  set top_values [dict get $groups top]
+  set top_mean [expr {[tcl::mathop::+ {*}$top_values] / [llength $top_values]}]
+  dict for {group values} $groups {
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set offset [expr {$mean - $top_mean}]
+    lappend balance_lines [format "%-10s %-10s %8d %12.3f %12.3f" $name $group [llength $values] $mean $offset]
+    set ::balance($name,$group) $offset
+    if {abs($offset) > abs($balance_worst)} {
+      set balance_worst $offset
+    }
+    if {abs($offset) > $balance_limit} {
+      fail "clock $name: registers of $group are clocked [format %+.3f $offset] ns from the top's mean, beyond [format %.3f $balance_limit] ns (see balance.rpt)"
+    }
+  }
+}
+save balance.rpt [join $balance_lines \n]
+progress "clock balance: largest offset of a partition's registers from the top's [format %+.3f $balance_worst] ns"
+
 # Check the constraints. Flat, the partitions' endpoints must be constrained as well as the top's. Ports without a
 # delay are only listed, since the top's own sign-off judges its port budgets.
 with_output_to_variable findings {
@@ -162,7 +210,7 @@ foreach {name slack} [list setup $setup hold $hold] {
 set result [expr {[llength $failures] ? "FAIL" : "PASS"}]
 set lines [list "mode $mode" "corner $corner" "setup_slack_ns [format %.3f $setup]" "hold_slack_ns [format %.3f $hold]"]
 lappend lines "crossing_setup_slack_ns [dict get $crossing setup]" "crossing_hold_slack_ns [dict get $crossing hold]"
-lappend lines "check_setup_lines $finding_lines"
+lappend lines "check_setup_lines $finding_lines" "balance_offset_ns [format %.3f $balance_worst]"
 lappend lines "result $result"
 foreach reason $failures {
   lappend lines "reason $reason"

@@ -10,6 +10,8 @@ PARTITION_RESULTS = $(CONFIG_DIR)/../../build/carrier_demod/results/ihp-sg13g2/c
 BLOCK_LEFS = $(PARTITION_RESULTS)/carrier_demod.lef
 BLOCK_SLOW_LIBS = $(PARTITION_RESULTS)/carrier_demod_slow.lib
 BLOCK_FAST_LIBS = $(PARTITION_RESULTS)/carrier_demod_fast.lib
+# the partition's mean register insertion at each corner, to which the top balances its clock pins
+export PARTITION_CLOCK_FILES = $(PARTITION_RESULTS)/carrier_demod_slow.clock $(PARTITION_RESULTS)/carrier_demod_fast.clock
 include $(CONFIG_DIR)/../common.mk
 
 export DESIGN_NAME = demod_top
@@ -27,6 +29,9 @@ export TAPCELL_TCL = $(FLOW_SCRIPTS)/cut_rows.tcl
 # Keep rows 6 um from the macros' sides too: cells and fill that abut an SRAM break its Metal1, NWell and nBuLay
 # spacing (run signoff-4)
 export ROW_HALO = 6 10.5
+
+# clock tree: balance the partitions' clock pins to the top's registers before the steps that every level takes
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_post_cts.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/top_pdn.tcl
 export IO_PLACER_H = Metal3 Metal5
 export IO_PLACER_V = Metal2 Metal4

@@ -47,6 +47,11 @@ flat-timing-test:
 	     --out $(FLAT_TIMING_TEST)/margin > $(FLAT_TIMING_TEST)/margin.log 2>&1; then \
 	  echo "FAIL: flat timing passed a margin of 50 ns"; exit 1; fi
 	grep "setup slack .* is below 50.000 ns" $(FLAT_TIMING_TEST)/margin.log
+	@echo "flat-timing-test: with a clock balance limit of 0 ns, which no offset meets (must fail)"
+	@if bash scripts/flat_timing.sh --reuse $(FLAT_TIMING_OUT) --modes func --corners fast_1p32V_m40C --balance-limit 0 \
+	     --out $(FLAT_TIMING_TEST)/balance > $(FLAT_TIMING_TEST)/balance.log 2>&1; then \
+	  echo "FAIL: flat timing passed a clock balance limit of 0 ns"; exit 1; fi
+	grep "from the top's mean, beyond 0.000 ns" $(FLAT_TIMING_TEST)/balance.log
 	@echo "flat-timing-test: PASS"
 
 hold-share-carrier:
