@@ -77,6 +77,8 @@ include tests/four_state/four_state.mk
 include tests/energy_sum/energy_sum.mk
 include tests/flat_timing/flat_timing.mk
 include tests/scan_shift/scan_shift.mk
+include tests/ir_share/ir_share.mk
+include tests/antenna_strict/antenna_strict.mk
 
 # Everything that CI runs, in order of cost
 ci: views banned-check-test model-test cases-check energy-sum-test bench early four-state
@@ -84,6 +86,11 @@ ci: views banned-check-test model-test cases-check energy-sum-test bench early f
 	@echo "ci: all steps passed"
 
 test: ci
+
+# Every level from its sources to GDS, both sign-off runs and every project check, one result line each
+.PHONY: signoff
+signoff: views
+	bash scripts/make_signoff.sh
 
 clean:
 	rm -rf $(BUILD)/signoff $(BUILD)/carrier_demod $(BUILD)/demod_top
