@@ -1,52 +1,286 @@
 Acerola-DEMOD integration notes
 ===============================
 
-These notes are for you if you place ``demod_top`` in the modem and connect it. The ports and registers are in the
-Acerola-DEMOD interface, the structure in the Acerola-DEMOD specification.
+``demod_top`` is a hard block of 3,120.48 x 2,400.30 um (1.3:1) that you place in the modem top as one macro. The
+four carrier partitions ``u_car0`` to ``u_car3`` fill its west side, carrier 0 in the south. The top's own logic and
+its two FIFO SRAMs fill a column on the east side, and the north-east corner is kept free for the trim fuse bank. The
+block connects through 284 signal pins on its four edges and through VDD and VSS straps on TopMetal2. Its ports and
+registers are described in the Acerola-DEMOD interface and its structure in the Acerola-DEMOD specification.
 
-Clocks and resets
------------------
+Layout figures name the run they were read from: top-eco-1 for the top's final layout and carrier-eco-1 for the
+partition's. Timing, power and IR figures come from the sign-off runs on those layouts (signoff-4 for the top,
+signoff-3 for the partition). A figure that rests on an abstract view or on typical models only is marked as an
+estimate.
 
-Drive ``clk_demod`` at 117.96 MHz and ``clk_fab`` at 75 MHz from unrelated sources; the block has its own crossings
-between them. ``rst_demod_n`` may assert and release at any time, because the block synchronizes its release.
-``rst_fab_n`` is the AHB-Lite HRESETn: assert it at any time but release it synchronously to ``clk_fab``, as the bus
-standard requires, since it resets the fabric-side registers directly and its release is timed with an input delay of
-6.7 ns. Either domain can be reset alone. In test mode the demod reset synchronizer is bypassed and the tester drives
-both resets.
+Clocks
+------
+
+=============== =========== ========== ================= ================= ================================
+Clock           Frequency   Period     Setup uncertainty Hold uncertainty  Mean arrival, slow / typ / fast
+=============== =========== ========== ================= ================= ================================
+``clk_demod``   117.96 MHz  8.477 ns   0.25 ns           0.05 ns           3.59 / 2.27 / 1.54 ns
+``clk_fab``     75 MHz      13.333 ns  0.40 ns           0.05 ns           1.31 / 0.87 / 0.62 ns
+=============== =========== ========== ================= ================= ================================
+
+Drive the two clocks from unrelated sources. Every crossing between them has its own synchronizer inside the block,
+so they need no phase or frequency relation. The block uses rising edges only and is timed with a 50% duty cycle.
+Your clock jitter must fit inside the uncertainty above, which the block was closed with. Every input, the clocks
+included, is timed as driven by an ``sg13g2_buf_2``, and every output as loaded with 10 fF.
+
+The mean arrival is the delay from the clock pin to the clock pins of the top level's registers, averaged over those
+registers at each corner as sign-off measures it (signoff-4, with the partitions counted as macros). Every port
+budget counts from this arrival, not from the clock pin. Balance the modem top's tree so that your registers on the
+block's ports are clocked at the block's mean arrival. A register clocked at the pin instead would lose 3.59 ns of
+every ``clk_demod`` output budget at the slow corner, and the inputs that it launches could change before the
+block's registers have taken the previous value. The registers on the block's port paths lie within 0.25 ns of the
+mean on ``clk_demod`` (83 registers) and within 0.035 ns on ``clk_fab`` (151 registers) at the slow corner, and the
+clock slew at the registers is at most 139 ps at the typical corner (signoff-4).
+
+Resets
+------
+
+=============== ====================== ============================== ==============================================
+Reset           Assertion              Release                        Timing at the pin
+=============== ====================== ============================== ==============================================
+``rst_demod_n`` any time, asynchronous any time, synchronized in      none, since the path to the synchronizer is
+                                       ``clk_demod``                  bounded at 8.0 ns inside the block
+``rst_fab_n``   any time, asynchronous synchronous to ``clk_fab``     6.7 ns input budget on ``clk_fab``, 0 ns
+                                       (AHB-Lite HRESETn)             minimum, release only
+=============== ====================== ============================== ==============================================
+
+``rst_demod_n`` resets the demod domain and the four partitions. Its release reaches them after two rising edges of
+``clk_demod``, so the clock must run for the domain to leave reset. ``rst_fab_n`` clears the fabric registers
+directly, and its release must therefore meet the same budget as the AHB inputs. Either domain can be reset alone,
+and the two releases need no order. What each domain does while the other is in reset, including the ERROR answers
+of the AHB slave after a demod reset, is given in the Acerola-DEMOD interface, section Resets. In test mode the
+demod reset synchronizer is bypassed and the tester drives both resets (see Test mode and clock gates).
 
 Port timing
 -----------
 
-========================= ========================================================================
-Ports                     Budget outside the block, from the mean clock arrival at its registers
-========================= ========================================================================
-``smp*``                  3.4 ns input on ``clk_demod``
-``slot_strobe*``          4.6 ns input on ``clk_demod``
-``dec_*``                 3.8 ns input and output on ``clk_demod``
-``ahb_*``                 6.7 ns input and output on ``clk_fab``
-``rst_fab_n``             6.7 ns input on ``clk_fab`` (release only)
-``scan_*``                12.5 ns input and output on the 50 ns shift clock
-========================= ========================================================================
+An input budget is the latest time, after the clock edge reaches the block's registers (the mean arrival above), at
+which the input may settle at the pin. An output budget is how long before the next such edge the modem top needs
+the output at the pin. Minimum input and output delays are 0 ns from the same reference. The block therefore needs
+an input held until the edge has reached its registers, and it holds an output until then. Every output is driven by
+a register, so no path runs from an input to an output inside the block.
 
-Minimum input and output delays are 0 ns. Every output comes from a register, so no path runs from an input to an
-output inside the block.
+============================================== ============= ============= ==============
+Ports                                          Clock         Input budget  Output budget
+============================================== ============= ============= ==============
+``smpC_valid``, ``smpC_data``                  ``clk_demod`` 3.4 ns
+``slot_strobe[3:0]``                           ``clk_demod`` 4.6 ns
+``dec_ready``                                  ``clk_demod`` 3.8 ns
+``dec_valid``, ``dec_last``, ``dec_data``      ``clk_demod``               3.8 ns
+AHB-Lite inputs (``ahb_*``)                    ``clk_fab``   6.7 ns
+AHB-Lite outputs (``ahb_*``)                   ``clk_fab``                 6.7 ns
+``rst_fab_n`` (release)                        ``clk_fab``   6.7 ns
+``scan_in[8:0]``, ``scan_out[8:0]`` in shift   ``clk_demod`` 12.5 ns       12.5 ns
+``scan_in[9]``, ``scan_out[9]`` in shift       ``clk_fab``   12.5 ns       12.5 ns
+``rst_demod_n``, ``scan_en``, ``test_mode``    none
+============================================== ============= ============= ==============
 
-Placement and pins
-------------------
+The scan budgets hold in shift mode, where both clocks run at 50 ns. In functional mode the scan ports carry no data
+and are held to half a period outside the block (4.2 ns on ``clk_demod``, 6.7 ns on ``clk_fab``) only to keep them
+constrained. ``scan_en`` and ``test_mode`` are constant in each mode, so no mode times them against a clock.
 
-The block is a 1.3:1 rectangle with a keep-out for the trim fuse bank at its north-east corner (15% of the width by
-20% of the height), which holds no cells and no shapes below TopMetal2; you can route over it on TopMetal2 and above.
-Sample ports are on the west edge beside their partitions, AHB-Lite on the north edge west of the keep-out, the
-decoder stream and slot strobes on the east edge below the keep-out, and clocks, resets and scan on the south edge of
-the top column. Signals use Metal1 to Metal5. The supply grid is on TopMetal1 and TopMetal2, with the supply pins on
-TopMetal2.
+Placement and keep-out
+----------------------
 
-Views
------
+The partitions sit between x 34.56 and 2,363.04 um, R0, about 20 um apart (19.74 um in top-eco-1), with the 30 um
+west strip between them and the west core edge. The top column starts at 0.77 of the width (x 2,402.77 um), beyond
+a 40 um channel east of the partitions. The two FIFO SRAMs are at its south-east between x 2,699.52 and 3,116.16 um,
+``u_fifo.u_ram_even`` at y 43.68 to 235.02 um (mirrored about the x axis) and ``u_fifo.u_ram_odd`` at y 394.62 to
+585.96 um.
 
-``make views`` writes the approved-cell Liberty (three corners), LEF and Verilog into ``build/views`` from the
-installed kit; synthesis and every later stage read only those. ``make carrier_demod-abstract`` writes the partition's
-abstract LEF and one Liberty view per corner, each in a session of its own. The hand-off views of each level are
-those of its routed ECO variant (``results/ihp-sg13g2/LEVEL/eco``): ``6_final.gds``, ``6_final.odb``, ``6_final.v``,
-``6_final.spef`` and ``6_final.sdc``, and for the partition also ``carrier_demod.lef`` and
-``carrier_demod_{slow,typ,fast}.lib``. ``make layout`` builds all of them.
+The keep-out is the north-east corner above 0.85 of the width and 0.80 of the height, from (2,652.41, 1,920.24) um
+to the die corner, 468.07 x 480.06 um. In top-eco-1 it holds no cell, no routed signal shape and no via. The layout
+carries a placement blockage there and routing obstructions on Metal1 to TopMetal1. Only TopMetal2 crosses it, and
+the block itself uses that layer there for twelve of its supply straps, which run over the keep-out to the east
+edge:
+
+=========== ========================================================
+Net         Strap centre lines over the keep-out, y (um)
+=========== ========================================================
+VDD         1,945.18, 2,020.78, 2,096.38, 2,171.98, 2,247.58, 2,323.18
+VSS         1,982.98, 2,058.58, 2,134.18, 2,209.78, 2,285.38, 2,360.98
+=========== ========================================================
+
+The fuse bank can therefore use every layer up to TopMetal1 inside the keep-out. Any TopMetal2 shape that the fuse
+bank or the modem top puts over it must keep its spacing to these straps.
+
+Pins
+----
+
+Signal pins are 0.20 x 0.72 um on Metal2 at the north and south edges and 0.72 x 0.20 um on Metal3 at the west and
+east edges, at least four tracks apart. Inside the block, signals route on Metal2 to Metal5, and TopMetal1 and
+TopMetal2 carry only the supply grid. The placement rules and the spans that they gave in top-eco-1 are:
+
+======= ============================== ==================================== ===============================
+Edge    Ports                          Rule                                 Span in top-eco-1 (um)
+======= ============================== ==================================== ===============================
+west    ``smp0_*`` (33 pins)           beside ``u_car0``, y 3.78 to 582.12  y 342.62 to 488.98
+west    ``smp1_*`` (33 pins)           beside ``u_car1``, y 601.86 to       y 940.70 to 1,087.06
+                                       1,180.20
+west    ``smp2_*`` (33 pins)           beside ``u_car2``, y 1,199.94 to     y 1,538.78 to 1,685.14
+                                       1,778.28
+west    ``smp3_*`` (33 pins)           beside ``u_car3``, y 1,798.02 to     y 2,136.86 to 2,283.22
+                                       2,376.36
+north   ``ahb_*`` (87 pins)            top column west of the keep-out,     x 2,403.74 to 2,649.70
+                                       x 2,402.77 to 2,651.41
+east    ``dec_*`` (35 pins),           40 um above the upper FIFO SRAM up   ``dec_*`` y 626.54 to 687.22,
+        ``slot_strobe[3:0]``           to the keep-out, y 625.96 to         strobe centres y 631.68,
+                                       1,919.24                             656.88, 1,221.36, 1,826.16
+south   clocks, resets, ``scan_*``,    top column, x 2,402.77 to 3,120.48   x 2,403.74 to 2,453.86
+        ``test_mode`` (26 pins)
+======= ============================== ==================================== ===============================
+
+The decoder and strobe pins are kept between the FIFO SRAMs and the keep-out so that no wire to them crosses an
+SRAM. On the south edge the single pins have these centres in top-eco-1, and the 20 scan chain pins lie among them
+between x 2,403.84 and 2,448.00 um:
+
+================= ============
+Pin               x (um)
+================= ============
+``clk_demod``     2,438.40
+``clk_fab``       2,440.32
+``rst_fab_n``     2,442.24
+``scan_en``       2,444.16
+``test_mode``     2,449.92
+``rst_demod_n``   2,453.76
+================= ============
+
+Supply
+------
+
+The block has one supply pair, VDD and VSS, for its cells, its SRAMs and the partitions. Its supply pins are the
+TopMetal2 straps of its grid, which are horizontal and 2.2 um wide. Straps of one net are 75.6 um apart, and each VDD
+strap lies 37.8 um above a VSS strap. In top-eco-1:
+
+======= ============================= ============================================ =========================
+Net     Straps                        Centre lines, y (um)                         Extent, x (um)
+======= ============================= ============================================ =========================
+VSS     32                            17.38 + 75.6 k, k = 0 to 31 (to 2,360.98)    0 to 3,120.48
+VDD     31                            55.18 + 75.6 k, k = 0 to 30 (to 2,323.18)    0 to 3,120.48
+VSS     1                             2,386.00                                     4.32 to 2,438.22
+VDD     1                             2,394.00                                     4.32 to 2,438.22
+======= ============================= ============================================ =========================
+
+Every full strap ends in a 2.0 x 2.2 um pin box at the west edge and another at the east edge, which makes 94 VDD and
+97 VSS pin shapes with the straps themselves. The two short straps north of ``u_car3`` reach no edge. They are fed
+through the grid inside the block and need no connection. Because TopMetal2 is the kit's top metal, no layer of the
+modem top can reach the straps over the block. Connect your TopMetal2 supply to the strap ends at the west and east
+edges, on the same centre lines and at least 2.2 um wide.
+
+Inside the block, Metal1 rails (0.44 um) follow the rows, and vertical TopMetal1 straps (2.2 um at a 75.6 um
+pitch) cover the west strip, the channel and the top column and stop below the keep-out. Metal5 straps (2.2 um at a
+20 um pitch) cross the FIFO SRAMs' Metal4 supply pins, and the TopMetal2 straps join the partitions' TopMetal1
+supply pins from above.
+
+The block is timed with its cells at 1.08 V (slow corner) to 1.32 V (fast corner). Keep the supply at the pins inside
+that range, less the block's own drop. The following figures are estimates, because the currents come from a
+workload power run at the typical corner only, with the kit's typical SRAM models and each partition counted by its
+own run:
+
+=================================== ========================================================= ==========
+Figure                              Value                                                     Run
+=================================== ========================================================= ==========
+Power, workload, typical corner     57.3 mW (about 48 mA at 1.2 V), 9.30 mW of it in each     signoff-4
+                                    partition
+Static drop inside the top          VSS 0.142% (1.70 mV), VDD 0.084% (1.01 mV)                signoff-4
+Static drop inside a partition      VSS 0.072%, VDD 0.071%                                    signoff-3
+Drop along one full strap           about 4 mV (0.3%) at its middle, fed at both ends,        derived
+                                    or about 16 mV (1.3%) at its far end, fed at one end
+=================================== ========================================================= ==========
+
+Sign-off takes the whole length of every TopMetal2 pin as an ideal supply, so its drop leaves out the straps. A full
+strap is 1,418 squares of TopMetal2, about 20.6 ohm end to end at the kit's 0.0145 ohm per square. The last row
+shares 48 mA evenly over the 31 VDD straps. The drop along the straps comes on top of sign-off's figure, so feed
+every strap at both edges.
+
+Test
+----
+
+Scan chains
+~~~~~~~~~~~
+
+Scan is full and mux-D. Every register of the block is an ``sg13g2_sdfrbpq`` scan flop on one of ten chains, and
+every chain stays inside one clock domain. The top's database (top-eco-1) shows each of chains 0 to 7 passing
+through exactly one partition with no top register on it. Their lengths are counted in the partition's database
+(carrier-eco-1), which all four instances share.
+
+=============== ================================= ============= ====================== ==============
+Chain           Ports                             Clock         Registers              Counted in
+=============== ================================= ============= ====================== ==============
+2c (c = 0 to 3) ``scan_in[2c]``, ``scan_out[2c]`` ``clk_demod`` 1,706 in ``u_carc``    carrier-eco-1
+2c + 1          ``scan_in[2c+1]``,                ``clk_demod`` 1,707 in ``u_carc``    carrier-eco-1
+                ``scan_out[2c+1]``
+8               ``scan_in[8]``, ``scan_out[8]``   ``clk_demod`` 5,980 at the top       top-eco-1
+9               ``scan_in[9]``, ``scan_out[9]``   ``clk_fab``   154 at the top         top-eco-1
+=============== ================================= ============= ====================== ==============
+
+That is 6,134 registers at the top and 3,413 in each partition, every one of them on a chain. Chain 8 sets the
+length of a load at 5,980 shift cycles (299 us at 50 ns), and the shorter chains are padded to it.
+
+Shift mode
+~~~~~~~~~~
+
+The block shifts with ``test_mode`` and ``scan_en`` high and both resets high, at 20 MHz (50 ns) on both clocks.
+``clk_demod`` shifts chains 0 to 8 and ``clk_fab`` shifts chain 9. The two shift clocks need no relation to each
+other. Drive ``scan_in`` and strobe ``scan_out`` within their budgets (Port timing). To enter shift mode:
+
+1. Stop both clocks and set ``test_mode`` high.
+2. Pulse ``rst_demod_n`` and ``rst_fab_n`` low if the registers need a known state, then hold both high.
+3. Set ``scan_en`` high and shift.
+4. For a capture, stop the clocks, set ``scan_en`` low, apply the capture pulses, stop the clocks again and set
+   ``scan_en`` high.
+
+Change ``test_mode``, ``scan_en`` and the resets only while the clocks are stopped, because no mode times them
+against a clock edge. The crossings between the domains have no hold check, since their synchronizers take any
+arrival. A capture that pulses both clocks can therefore load either value into the first synchronizer stages
+(registers named ``*meta*``) and into the registers that copy the held AHB address, write data and read data. Mask
+those registers in such a capture, or pulse one clock at a time.
+
+Test mode and clock gates
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``test_mode`` acts only on the top's reset logic. It bypasses the demod reset synchronizer, so that ``rst_demod_n``
+resets the demod domain and the partitions directly. It also makes each of the two reset-state synchronizers take
+the reset of its own domain instead of the other domain's ready register, which is on a chain and holds scan data
+while the chains shift. In test mode the demod state seen in ``clk_fab`` is reset by ``rst_fab_n``, and the fabric
+state seen in ``clk_demod`` by ``rst_demod_n``. The partitions have a ``test_mode`` pin but do not use it. No clock is
+multiplexed, and the tester clocks the block through ``clk_demod`` and ``clk_fab``.
+
+Clock gates are ``sg13g2_slgcp_1`` cells behind the ``clock_gate`` wrapper, 135 at the top (top-eco-1) and 55 in
+each partition (carrier-eco-1). The SCE input of every one of them traces back to ``scan_en`` in both layouts. A high
+``scan_en`` therefore opens every gate, and every register behind a gate shifts. ``test_mode`` does not touch the
+gates, and in a capture each gate follows its functional enable.
+
+Restricted cell library
+-----------------------
+
+The fab's approved cell list is applied by removing the banned cells from the kit's own views. ``make views`` runs
+``scripts/restricted_views.py``, which reads the kit's standard-cell Liberty at three corners (``slow_1p08V_125C``,
+``typ_1p20V_25C``, ``fast_1p32V_m40C``), its LEF and its Verilog models. It removes the cells listed in
+``scripts/banned_cells.txt``, one cell or glob a line, and writes the rest to ``build/views`` together with the kit's
+``sg13g2_udp.v`` primitives. With the installed kit it removes 21 of 84 cells and keeps 63 in every view.
+
+===================================== ============================================================================
+Rule                                  Banned cells
+===================================== ============================================================================
+drive 1 with four or more inputs      ``sg13g2_and4_1``, ``sg13g2_nand4_1``, ``sg13g2_nor4_1``, ``sg13g2_or4_1``,
+                                      ``sg13g2_a22oi_1``, ``sg13g2_a221oi_1``
+4:1 mux                               ``sg13g2_mux4_1``
+tri-state drivers and the bus keeper  ``sg13g2_ebufn_*``, ``sg13g2_einvn_*`` (drives 2, 4 and 8),
+                                      ``sg13g2_sighold``
+latches other than the clock gate     ``sg13g2_dlhq_1``, ``sg13g2_dlhr_1``, ``sg13g2_dlhrq_1``, ``sg13g2_dllr_1``,
+                                      ``sg13g2_dllrq_1``
+delay cells other than the shortest   ``sg13g2_dlygate4sd2_1``, ``sg13g2_dlygate4sd3_1`` (the shortest,
+                                      ``sg13g2_dlygate4sd1_1``, stays)
+===================================== ============================================================================
+
+The script fails and writes nothing in three cases: a list entry matches no cell of a view, a banned cell survives
+the filter, or a cell of the slow Liberty falls under one of the rules without being listed. A new kit release
+therefore cannot bring in an unlisted cell unnoticed. The flow reads the standard-cell Liberty and LEF only from
+``build/views``. Its GDS merge takes the kit's complete standard-cell GDS, so the banned-cell check of the layout
+checks reads the final netlist and the GDS of each level. It found no banned cell in either (carrier-eco-1,
+top-eco-1). You can build the same views for the modem top with ``make views``.
