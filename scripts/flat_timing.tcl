@@ -113,7 +113,7 @@ progress "constraints read"
 # for every clock that reaches both. The registers and their arrivals (midway between early and late) are those that
 # the constraints' port budgets count from. Flat, the block should have one register reference.
 set balance_limit $::env(FLAT_BALANCE_LIMIT)
-set balance_lines [list [format "%-10s %-10s %8s %12s %12s" clock group registers mean_ns offset_ns]]
+set balance_lines [list [format "%-10s %-10s %8s %12s %12s %12s" clock group registers mean_ns offset_ns root_ns]]
 set balance_worst 0.0
 foreach clock [all_clocks] {
   set name [get_name $clock]
@@ -144,7 +144,27 @@ foreach clock [all_clocks] {
   dict for {group values} $groups {
     set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
     set offset [expr {$mean - $top_mean}]
-    lappend balance_lines [format "%-10s %-10s %8d %12.3f %12.3f" $name $group [llength $values] $mean $offset]
+
+    # Give the arrival at the partition's first clock buffer too, which its own tree follows
+    set pin_arrival "-"
+    set first {}
+    foreach load [get_pins -quiet -of_objects [get_nets -quiet $group/$name]] {
+      if {![llength [$load vertices]]} {
+        continue
+      }
+      set times [::clock_arrival::at_vertex [lindex [$load vertices] 0] rise 1]
+      if {[dict exists $times $name]} {
+        set time [sta::time_sta_ui [lindex [dict get $times $name] 1]]
+        if {[get_property $load direction] eq "input" && [string match $group/* [get_full_name $load]]} {
+          lappend first $time
+        }
+      }
+    }
+    if {[llength $first]} {
+      set pin_arrival [format %.3f [tcl::mathfunc::min {*}$first]]
+    }
+    lappend balance_lines [format "%-10s %-10s %8d %12.3f %12.3f %12s" $name $group [llength $values] $mean $offset \
+      $pin_arrival]
     set ::balance($name,$group) $offset
     if {abs($offset) > abs($balance_worst)} {
       set balance_worst $offset

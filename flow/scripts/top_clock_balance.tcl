@@ -29,6 +29,7 @@ proc partition_insertion {clock} {
 
 # {corner ns}: the arrival at one pin, midway between early and late, for each corner
 proc pin_arrival {pin clock} {
+  sta::worst_slack_cmd max
   set vertex [lindex [[get_pins $pin] vertices] 0]
   set times [::clock_arrival::at_vertex $vertex rise 1]
   if {![dict exists $times $clock]} {
