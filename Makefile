@@ -73,6 +73,7 @@ banned-check-test:
 	else echo "ok: banned-cell check failed as it must"; fi
 
 include flow/flow.mk
+include flow/handoff.mk
 include tests/four_state/four_state.mk
 include tests/energy_sum/energy_sum.mk
 include tests/flat_timing/flat_timing.mk

@@ -1,0 +1,274 @@
+#!/usr/bin/env bash
+# Hand-off views of the partition and the top
+set -euo pipefail
+cd "$(dirname "$0")/../.."
+
+top_results=build/demod_top/results/ihp-sg13g2/demod_top/eco
+carrier_results=build/carrier_demod/results/ihp-sg13g2/carrier_demod/eco
+out=build/handoff
+threads=4
+
+usage() {
+  cat <<EOF
+usage: scripts/handoff/handoff.sh [options]
+  --top-results DIR      the top's final layout ($top_results)
+  --carrier-results DIR  the partition's final layout ($carrier_results)
+  --out DIR              hand-off folder ($out)
+  --threads N            sessions at once, each on one thread ($threads)
+EOF
+}
+
+while [ $# -gt 0 ]; do
+  case $1 in
+    --top-results) top_results=$2; shift 2 ;;
+    --carrier-results) carrier_results=$2; shift 2 ;;
+    --out) out=$2; shift 2 ;;
+    --threads) threads=$2; shift 2 ;;
+    -h|--help) usage; exit 0 ;;
+    *) usage; exit 2 ;;
+  esac
+done
+
+start=$(date +%s)
+progress() {
+  echo "handoff: $* ($(( $(date +%s) - start )) s)"
+}
+
+fail() {
+  echo "handoff: $*"
+  echo "handoff: FAIL"
+  exit 1
+}
+
+need() {
+  local file
+  for file in "$@"; do
+    [ -s "$file" ] || fail "missing input $file"
+  done
+}
+
+throttle() {
+  while [ "$(jobs -rp | wc -l)" -ge "$threads" ]; do
+    wait -n || true
+  done
+}
+
+# Check the tools and inputs
+for tool in openroad sta timeout sha256sum; do
+  command -v $tool >/dev/null || fail "$tool not found"
+done
+[ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
+[ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set"
+[ -n "${PYTHON_EXE:-}" ] || fail "PYTHON_EXE (a Python with the klayout module) is not set"
+rules=$FLOW_HOME/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+views=build/views
+sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram
+macros="RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist"
+levels="carrier_demod demod_top"
+corners="slow typ fast"
+modes="func shift"
+need "$rules" scripts/restricted_views.py scripts/banned_cells.txt
+for level in $levels; do
+  for mode in $modes; do
+    need constraints/$level.$mode.sdc
+  done
+done
+need "$top_results/6_final.odb" "$top_results/6_final.gds" "$carrier_results/6_final.odb" "$carrier_results/6_final.gds"
+
+rm -rf "$out"
+mkdir -p "$out/logs" "$out/restricted_views"
+out=$(cd "$out" && pwd)
+logs=$out/logs
+progress "views of $carrier_results and $top_results into $out, $threads sessions at once"
+
+results() {
+  if [ "$1" = demod_top ]; then echo "$top_results"; else echo "$carrier_results"; fi
+}
+
+# Corner names: the kit's standard cells, the kit's SRAMs (whose fast view is at -55 C) and the capacitance scale
+full_corner() {
+  case $1 in
+    slow) echo slow_1p08V_125C ;;
+    typ) echo typ_1p20V_25C ;;
+    fast) echo fast_1p32V_m40C ;;
+  esac
+}
+sram_corner() {
+  case $1 in
+    fast) echo fast_1p32V_m55C ;;
+    *) full_corner "$1" ;;
+  esac
+}
+scale() {
+  case $1 in
+    slow) echo 1.12 ;;
+    typ) echo 1.0 ;;
+    fast) echo 0.88 ;;
+  esac
+}
+
+# The corner's Liberty files for a level: the approved cells, the SRAMs, and for the top the partition's new model
+liberty() {
+  local level=$1 corner=$2 macro
+  echo -n "$views/sg13g2_stdcell_$(full_corner "$corner").lib"
+  for macro in $macros; do
+    echo -n " $sram/lib/${macro}_$(sram_corner "$corner").lib"
+  done
+  if [ "$level" = demod_top ]; then
+    echo -n " $out/carrier_demod_$corner.lib"
+  fi
+  echo
+}
+
+for corner in $corners; do
+  need $(liberty carrier_demod $corner)
+done
+
+# Run one OpenROAD or OpenSTA session, and fail it on an error or warning in its log
+session() {
+  local name=$1 tool=$2 script=$3 status=0
+  local log=$logs/$name.log
+  timeout 1800 $tool -no_init -no_splash -threads 1 -exit "$script" > "$log" 2>&1 || status=$?
+  if [ $status -ne 0 ] || grep -qE '^(\[ERROR|Error|\[WARNING|Warning)' "$log"; then
+    tail -n 15 "$log"
+    echo "handoff: $name failed (status $status), see $log"
+    return 1
+  fi
+  grep '^handoff ' "$log" || true
+}
+
+# Wait for the sessions started since the last call, and fail on any of them
+started=()
+collect() {
+  local job status=0
+  for job in "${started[@]}"; do
+    wait "$job" || status=1
+  done
+  started=()
+  [ $status -eq 0 ] || fail "$1"
+}
+
+# GDS: copy each level's final stream and check what the top's contains
+for level in $levels; do
+  cp "$(results $level)/6_final.gds" "$out/$level.gds"
+done
+$PYTHON_EXE scripts/handoff/check_gds.py --top "$out/demod_top.gds" --partition "$out/carrier_demod.gds" \
+  --sram "$sram/gds" $macros > "$logs/gds.log" 2>&1 || { cat "$logs/gds.log"; fail "GDS check failed"; }
+cat "$logs/gds.log"
+progress "GDS copied and checked"
+
+# Netlists, abstracts and parasitics of both levels
+for level in $levels; do
+  throttle
+  HANDOFF_ODB=$(results $level)/6_final.odb HANDOFF_OUT=$out session ${level}_views openroad scripts/handoff/views.tcl &
+  started+=($!)
+  for corner in $corners; do
+    throttle
+    HANDOFF_ODB=$(results $level)/6_final.odb HANDOFF_RULES=$rules HANDOFF_SCALE=$(scale $corner) \
+      HANDOFF_SPEF=$out/${level}_$corner.spef session ${level}_extract_$corner openroad scripts/handoff/extract.tcl &
+    started+=($!)
+  done
+done
+collect "netlists, abstracts or parasitics could not be written"
+for level in $levels; do
+  need "$out/$level.v" "$out/$level.pg.v" "$out/$level.lef"
+  for corner in $corners; do
+    need "$out/${level}_$corner.spef"
+  done
+done
+progress "netlists, abstracts and parasitics written"
+
+# Constraints, then timing models, one level after the other, since the top's model reads the partition's
+for level in $levels; do
+  for mode in $modes; do
+    throttle
+    (
+      export HANDOFF_CORNERS="$corners" HANDOFF_MODE=$mode HANDOFF_SDC=constraints/$level.$mode.sdc
+      export HANDOFF_ODB=$(results $level)/6_final.odb HANDOFF_OUT_SDC=$out/$level.$mode.sdc
+      export HANDOFF_REFERENCES=$logs/$level.$mode.references
+      for corner in $corners; do
+        export HANDOFF_LIBERTY_$corner="$(liberty $level $corner)" HANDOFF_SPEF_$corner=$out/${level}_$corner.spef
+      done
+      session ${level}_sdc_$mode openroad scripts/handoff/resolve_sdc.tcl
+    ) &
+    started+=($!)
+  done
+  collect "the $level constraints could not be written"
+
+  # Check that each SDC reads cleanly in a fresh session with the hand-off netlist, at the typical corner
+  for mode in $modes; do
+    need "$out/$level.$mode.sdc"
+    throttle
+    HANDOFF_LIBERTY="$(liberty $level typ)" HANDOFF_NETLIST=$out/$level.v HANDOFF_DESIGN=$level \
+      HANDOFF_SDC=$out/$level.$mode.sdc session ${level}_sdc_${mode}_read sta scripts/handoff/sdc_check.tcl &
+    started+=($!)
+  done
+
+  # Write each model in a session with its corner alone, from the functional constraints without input drivers. A
+  # driver on the clock port would be counted into every arc.
+  grep -v '^set_driving_cell' "$out/$level.func.sdc" > "$logs/$level.model.sdc"
+  for corner in $corners; do
+    throttle
+    HANDOFF_LIBERTY="$(liberty $level $corner)" HANDOFF_ODB=$(results $level)/6_final.odb \
+      HANDOFF_SPEF=$out/${level}_$corner.spef HANDOFF_MODEL_SDC=$logs/$level.model.sdc HANDOFF_CORNER=$corner \
+      HANDOFF_OUT_LIB=$out/${level}_$corner.lib session ${level}_model_$corner openroad scripts/handoff/model.tcl &
+    started+=($!)
+  done
+  collect "the $level constraints did not read cleanly, or its models could not be written"
+  for corner in $corners; do
+    need "$out/${level}_$corner.lib"
+  done
+  progress "$level constraints and models written"
+done
+cat "$logs"/*.references > "$out/reference_pins.txt"
+
+# Restricted-library script and banned-cell list, to write the approved-cell views from the integrator's kit
+cp scripts/restricted_views.py scripts/banned_cells.txt "$out/restricted_views/"
+cat > "$out/restricted_views/README" <<'EOF'
+PDK_ROOT=<kit root> python3 restricted_views.py --out <folder> writes the approved-cell Liberty (three corners), LEF
+and Verilog from the installed IHP SG13G2 kit, leaving out the cells that banned_cells.txt lists.
+EOF
+
+# Guide to the views
+cat > "$out/README" <<'EOF'
+Hand-off views of demod_top and of its partition carrier_demod (placed four times in demod_top as u_car0 to
+u_car3), written from the final layouts. LEVEL is demod_top or carrier_demod, CORNER is slow, typ or fast.
+
+File                   Contents
+LEVEL.gds              final layout; demod_top's holds the four partitions and every SRAM
+LEVEL.lef              abstract, to read after the kit's technology LEF and the approved-cell LEF
+LEVEL_CORNER.lib       timing model of the functional mode, with the port arcs at that corner alone
+LEVEL.v                netlist without supply pins, matching the SPEF (the fill is left out)
+LEVEL.pg.v             netlist with supply pins (the fill is left out)
+LEVEL_CORNER.spef      extracted parasitics
+LEVEL.func.sdc         functional-mode constraints, which source nothing
+LEVEL.shift.sdc        scan-shift constraints, which source nothing
+reference_pins.txt     the register clock pins that the constraints' budgets count from, with their arrivals
+restricted_views/      the script and banned-cell list that write the approved-cell views from the kit
+MANIFEST               sources and SHA-256 digests
+
+Corner  Standard cells     SRAM               Parasitics
+slow    slow_1p08V_125C    slow_1p08V_125C    capacitance x1.12 (maximum RC)
+typ     typ_1p20V_25C      typ_1p20V_25C      nominal
+fast    fast_1p32V_m40C    fast_1p32V_m55C    capacitance x0.88 (minimum RC)
+
+To time demod_top from its netlist, read the approved-cell and SRAM Liberty of the corner and
+carrier_demod_CORNER.lib, then demod_top.v, demod_top_CORNER.spef and an SDC of this folder. The SDCs' port budgets
+count from the clock arrival at a named register clock pin. The arcs of demod_top_CORNER.lib count from the
+block's clock pin instead. To apply a budget to the model, count it from the clock at the block's clock pin, adding
+the reference pin's arrival at that corner (reference_pins.txt) to an input delay and taking it from an output delay.
+EOF
+
+# Contents and digests
+{
+  echo "Hand-off views of carrier_demod and demod_top, written by scripts/handoff/handoff.sh"
+  echo "from $carrier_results and $top_results"
+  echo
+  echo "corners: slow = slow_1p08V_125C, typ = typ_1p20V_25C, fast = fast_1p32V_m40C (SRAM fast_1p32V_m55C)"
+  echo "reference pins (level mode clock pin registers, then at slow typ fast the pin's arrival and the mean, ns):"
+  sed 's/^/  /' "$out/reference_pins.txt"
+  echo
+  (cd "$out" && find . -path ./logs -prune -o -type f ! -name MANIFEST -print | sed 's|^\./||' | sort | xargs sha256sum)
+} > "$out/MANIFEST"
+progress "$(grep -c '^[0-9a-f]\{64\} ' "$out/MANIFEST") files listed in $out/MANIFEST"
+echo "handoff: PASS"
