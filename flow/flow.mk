@@ -201,12 +201,20 @@ demod_top-eco: demod_top-final
 	  $(MAKE) --no-print-directory demod_top-eco-run && echo $$digest > $(TOP_FINAL)/inputs.digest; \
 	fi
 
+TOP_ECO_BALANCE = $(TOP_WORK)/eco_balance
 demod_top-eco-run:
 	rm -f $(TOP_FINAL)/6_* $(TOP_FINAL)/eco_*.spef $(TOP_FINAL)/inputs.digest
 	mkdir -p $(TOP_FINAL)
+# Time the routed top flat with the partition's final layout, for the clock balance of the ECO. The run fails on any
+# slack miss, so only its balance reports are required here.
+	bash scripts/flat_timing.sh --top-odb $(TOP_RESULTS)/6_final.odb --netlist-from-odb --modes func \
+	  --out $(TOP_ECO_BALANCE) || true
+	test -s $(TOP_ECO_BALANCE)/func_slow_1p08V_125C/balance.rpt
+	test -s $(TOP_ECO_BALANCE)/func_fast_1p32V_m40C/balance.rpt
 	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_FINAL)/1_2_yosys.v
 	sed '0,/^\*C_UNIT/s/^\*C_UNIT .*/*C_UNIT 1.12 PF/' $(TOP_RESULTS)/6_final.spef > $(TOP_FINAL)/eco_slow.spef
 	sed '0,/^\*C_UNIT/s/^\*C_UNIT .*/*C_UNIT 0.88 PF/' $(TOP_RESULTS)/6_final.spef > $(TOP_FINAL)/eco_fast.spef
+	ECO_BALANCE_REPORTS="slow=$(TOP_ECO_BALANCE)/func_slow_1p08V_125C/balance.rpt fast=$(TOP_ECO_BALANCE)/func_fast_1p32V_m40C/balance.rpt" \
 	ECO_SOURCE=$(TOP_RESULTS) ECO_SLOW_SPEF=$(TOP_FINAL)/eco_slow.spef ECO_FAST_SPEF=$(TOP_FINAL)/eco_fast.spef \
 	  ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_FLOW) RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco.tcl \
 	  RUN_LOG_NAME_STEM=5_4_eco run

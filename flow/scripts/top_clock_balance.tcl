@@ -44,9 +44,12 @@ proc top_mean {clock} {
   return [dict map {corner time} $means {sta::time_sta_ui $time}]
 }
 
-# The largest residual, over the corners, of pin arrival plus insertion against the top's mean
+# The largest residual, over the corners, of pin arrival plus insertion against the top's mean. Before routing the
+# wires are estimated again after each edit; on a routed database the extraction stands and new wires count as none.
 proc balance_residual {pin clock insertion target} {
-  estimate_parasitics -placement
+  if {$::balance_estimate} {
+    estimate_parasitics -placement
+  }
   set arrival [pin_arrival $pin $clock]
   set worst 0.0
   set words {}
@@ -60,7 +63,29 @@ proc balance_residual {pin clock insertion target} {
   return [list $worst [join $words {, }]]
 }
 
-proc balance_partition_clocks {{clock clk_demod}} {
+# {corner offset_ns}: each partition's mean register arrival against the top's, from flat timing's balance reports
+# (corner=report words), negative where the partition's registers are early
+proc flat_offsets {reports clock} {
+  set offsets {}
+  foreach entry $reports {
+    lassign [split $entry =] corner file
+    if {![file exists $file]} {
+      utl::error FLW 967 "Flat balance report $file is missing"
+    }
+    set stream [open $file]
+    foreach line [split [read $stream] "\n"] {
+      if {[regexp {^(\S+)\s+(\S+)\s+\d+\s+[-0-9.]+\s+([-0-9.]+)} $line -> name group offset] && $name eq $clock &&
+          $group ne "top"} {
+        dict set offsets $group $corner $offset
+      }
+    }
+    close $stream
+  }
+  return $offsets
+}
+
+proc balance_partition_clocks {{prefix partition} {estimate 1} {clock clk_demod} {flat_reports {}}} {
+  set ::balance_estimate $estimate
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set stage [[ord::get_db] findMaster sg13g2_buf_2]
@@ -68,7 +93,9 @@ proc balance_partition_clocks {{clock clk_demod}} {
   set row_height [$final getHeight]
   set insertion [partition_insertion $clock]
   set_propagated_clock [all_clocks]
-  estimate_parasitics -placement
+  if {$estimate} {
+    estimate_parasitics -placement
+  }
   set target [top_mean $clock]
   foreach corner [dict keys $target] {
     if {![dict exists $insertion $corner]} {
@@ -86,6 +113,22 @@ proc balance_partition_clocks {{clock clk_demod}} {
     set pin [$inst getName]/$clock
     set iterm [$inst findITerm $clock]
     set tree [$iterm getNet]
+
+    # Timed flat, the partition needs its pin later by the offset that flat timing found. Its views give its pin wire
+    # more delay than the top's driver sees, so only the delay added here is taken from this session.
+    if {[llength $flat_reports]} {
+      set offsets [flat_offsets $flat_reports $clock]
+      if {![dict exists $offsets [$inst getName]]} {
+        utl::error FLW 968 "No flat balance offset for [$inst getName]"
+      }
+      set arrival [pin_arrival $pin $clock]
+      set insertion {}
+      set target {}
+      dict for {corner offset} [dict get $offsets [$inst getName]] {
+        dict set insertion $corner 0.0
+        dict set target $corner [expr {[dict get $arrival $corner] - $offset}]
+      }
+    }
     lassign [balance_residual $pin $clock $insertion $target] worst words
     utl::info FLW 964 "Clock balance: $pin on the tree, residual $words"
     if {$worst < 0.05} {
@@ -97,24 +140,38 @@ proc balance_partition_clocks {{clock clk_demod}} {
     set box [$iterm getBBox]
     set x [expr {[[$inst getBBox] xMax] + round(8 * $dbu)}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set driver [odb::dbInst_create $block $final partition_clkbuf_$index]
+    set driver [odb::dbInst_create $block $final ${prefix}_clkbuf_$index]
     $driver setLocation $x $y
     $driver setPlacementStatus PLACED
-    set branch [odb::dbNet_create $block partition_clk_$index]
+    set branch [odb::dbNet_create $block ${prefix}_clk_$index]
     $branch setSigType CLOCK
     $iterm disconnect
     $iterm connect $branch
     [$driver findITerm X] connect $branch
     [$driver findITerm A] connect $tree
-    lassign [balance_residual $pin $clock $insertion $target] worst words
+    lassign [balance_residual $pin $clock $insertion $target] driven driven_words
+    if {abs($driven) >= abs($worst)} {
+      # The buffer alone made the worse corner no better: put the pin back on the tree
+      $iterm disconnect
+      [$driver findITerm A] disconnect
+      [$driver findITerm X] disconnect
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $branch
+      $iterm connect $tree
+      balance_residual $pin $clock $insertion $target
+      utl::info FLW 966 "Clock balance: $pin left on the tree"
+      continue
+    }
+    set worst $driven
+    set words $driven_words
 
     # Each new stage goes between the tree and the chain's head
     set head $driver
     set stages 0
     while {$stages < 24} {
-      set input [odb::dbNet_create $block partition_clk_${index}_$stages]
+      set input [odb::dbNet_create $block ${prefix}_clk_${index}_$stages]
       $input setSigType CLOCK
-      set buffer [odb::dbInst_create $block $stage partition_clkdly_${index}_$stages]
+      set buffer [odb::dbInst_create $block $stage ${prefix}_clkdly_${index}_$stages]
       $buffer setLocation [expr {$x + round((2 + $stages / 4) * 4 * $dbu)}] [expr {$y + ($stages % 4) * $row_height}]
       $buffer setPlacementStatus PLACED
       [$head findITerm A] disconnect
@@ -137,7 +194,7 @@ proc balance_partition_clocks {{clock clk_demod}} {
       set words $next_words
       incr stages
     }
-    estimate_parasitics -placement
+    balance_residual $pin $clock $insertion $target
     utl::info FLW 965 "Clock balance: $pin behind a buffer and $stages delay stages, residual $words"
     incr index
   }

@@ -44,6 +44,11 @@ remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
+# Balance the partitions' clock pins to the offsets that flat timing of the routed layout gives. The balance made
+# with the tree uses placement estimates and the partition's views, and left the partitions' registers early.
+source $::env(FLOW_SCRIPTS)/top_clock_balance.tcl
+balance_partition_clocks eco_partition 0 clk_demod $::env(ECO_BALANCE_REPORTS)
+
 proc pin_center {shape} {
   set box [$shape getBBox]
   return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
@@ -140,7 +145,7 @@ set touched {}
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [lsearch -exact $touched $net] < 0} {
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [lsearch -exact $touched $net] < 0} {
       lappend touched $net
     }
   }
