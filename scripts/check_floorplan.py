@@ -10,7 +10,7 @@ import sys
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), ".."))
 FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
-SETTINGS = ["MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER", "PARTITION_UTILIZATION", "SCAN_CHAINS", "TOP_COLUMN"]
+SETTINGS = ["MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER", "PARTITION_UTILIZATION", "SCAN_CHAINS", "TOP_COLUMN", "ROW_HALO"]
 
 # Targets of the specification
 UTILIZATION = {"carrier_demod": 0.52, "demod_top": 0.54}
@@ -339,6 +339,28 @@ def check_channels(check, level, block):
                 if not wide else f"{len(wide)} too wide, first {wide[0]}")
 
 
+# Cells, fill included, keep the row halo from every side of every macro, since a cell that abuts an SRAM breaks its
+# Metal1, NWell and nBuLay spacing rules
+def check_halo(check, block, settings):
+    halo_x, halo_y = (float(value) for value in settings["ROW_HALO"].split())
+    macros = [(inst.getName(), box_um(block, inst.getBBox())) for inst in hard_objects(block)]
+    near = []
+    cells = 0
+    for inst in block.getInsts():
+        if inst.getMaster().isBlock():
+            continue
+        cells += 1
+        box = box_um(block, inst.getBBox())
+        for name, macro in macros:
+            zone = (macro[0] - halo_x, macro[1] - halo_y, macro[2] + halo_x, macro[3] + halo_y)
+            if overlaps(box, zone):
+                gap_x = max(macro[0] - box[2], box[0] - macro[2], 0.0)
+                gap_y = max(macro[1] - box[3], box[1] - macro[3], 0.0)
+                near.append(f"{inst.getName()} {gap_x:.2f} um beside and {gap_y:.2f} um above or below {name}")
+    check.judge("macro halo", not near, f"{cells} cells at least {halo_x:g} um beside and {halo_y:g} um above or below "
+                f"{len(macros)} macros" if not near else f"{len(near)} cells inside the halo, first {near[0]}")
+
+
 def check_layers(check, level, block, settings):
     tech = block.getDataBase().getTech()
     low = settings["MIN_ROUTING_LAYER"]
@@ -509,6 +531,7 @@ def inside_openroad(arguments):
     check.run("pin sides", check_pins, level, placed)
     check.run("macro placement", check_macros, level, placed)
     check.run("channels", check_channels, level, placed)
+    check.run("macro halo", check_halo, placed, settings)
     check.run("layers", check_layers, level, placed, settings)
     check.run("scan", check_scan, level, placed, settings)
     print(f"{check.passed} passed, {check.failed} failed")
