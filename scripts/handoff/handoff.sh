@@ -205,8 +205,13 @@ for level in $levels; do
   done
 
   # Write each model in a session with its corner alone, from the functional constraints without input drivers. A
-  # driver on the clock port would be counted into every arc.
+  # driver on the clock port would be counted into every arc. An input that is bounded only from its own pin, with
+  # clock latency ignored, is asynchronous and gets no arc, since the bound asks nothing outside the block.
   grep -v '^set_driving_cell' "$out/$level.func.sdc" > "$logs/$level.model.sdc"
+  sed -n 's/^set_max_delay [^ ]* -ignore_clock_latency -from \[get_ports \([^]]*\)\] -to .*/\1/p' "$out/$level.func.sdc" \
+    | sort -u | while read -r port; do
+        printf '\n# Asynchronous input\nset_false_path -from [get_ports %s]\n' "$port"
+      done >> "$logs/$level.model.sdc"
   for corner in $corners; do
     throttle
     HANDOFF_LIBERTY="$(liberty $level $corner)" HANDOFF_ODB=$(results $level)/6_final.odb \
@@ -220,7 +225,10 @@ for level in $levels; do
   done
   progress "$level constraints and models written"
 done
-cat "$logs"/*.references > "$out/reference_pins.txt"
+{
+  echo "# level mode clock pin registers slow_pin_ns slow_mean_ns typ_pin_ns typ_mean_ns fast_pin_ns fast_mean_ns"
+  cat "$logs"/*.references
+} > "$out/reference_pins.txt"
 
 # Restricted-library script and banned-cell list, to write the approved-cell views from the integrator's kit
 cp scripts/restricted_views.py scripts/banned_cells.txt "$out/restricted_views/"
@@ -265,7 +273,7 @@ EOF
   echo "from $carrier_results and $top_results"
   echo
   echo "corners: slow = slow_1p08V_125C, typ = typ_1p20V_25C, fast = fast_1p32V_m40C (SRAM fast_1p32V_m55C)"
-  echo "reference pins (level mode clock pin registers, then at slow typ fast the pin's arrival and the mean, ns):"
+  echo "reference pins, with the pin's arrival and the registers' mean at each corner:"
   sed 's/^/  /' "$out/reference_pins.txt"
   echo
   (cd "$out" && find . -path ./logs -prune -o -type f ! -name MANIFEST -print | sed 's|^\./||' | sort | xargs sha256sum)
