@@ -56,31 +56,7 @@ throttle() {
   done
 }
 
-# Check the tools and inputs
-for tool in openroad sta timeout python3; do
-  command -v $tool >/dev/null || fail "$tool not found"
-done
-[ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
-tech_lef=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
-sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-macros="RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist"
-need "$tech_lef" "$views/sg13g2_stdcell.lef" "$handoff/demod_top.v" "$handoff/demod_top.lef" \
-  "$handoff/demod_top.func.sdc" "$handoff/reference_pins.txt"
-for corner in slow typ fast; do
-  need "$handoff/demod_top_$corner.lib"
-done
-for part in $parts; do
-  case $part in
-    floorplan|liberty|compare) ;;
-    *) fail "unknown part $part" ;;
-  esac
-done
-
-rm -rf "$out"
-mkdir -p "$out"
-out=$(cd "$out" && pwd)
-progress "reading the views in $handoff, results in $out"
-
+# Corner names of the kit's standard cells and SRAMs, whose fast view is at -55 C
 full_corner() {
   case $1 in
     slow) echo slow_1p08V_125C ;;
@@ -94,6 +70,31 @@ sram_corner() {
     *) full_corner "$1" ;;
   esac
 }
+
+# Check the tools and inputs
+for tool in openroad sta timeout python3; do
+  command -v $tool >/dev/null || fail "$tool not found"
+done
+[ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
+tech_lef=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+macros="RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist"
+need "$tech_lef" "$views/sg13g2_stdcell.lef" "$handoff/demod_top.v" "$handoff/demod_top.lef" \
+  "$handoff/demod_top.func.sdc" "$handoff/reference_pins.txt"
+for corner in slow typ fast; do
+  need "$handoff/demod_top_$corner.lib" "$views/sg13g2_stdcell_$(full_corner $corner).lib"
+done
+for part in $parts; do
+  case $part in
+    floorplan|liberty|compare) ;;
+    *) fail "unknown part $part" ;;
+  esac
+done
+
+rm -rf "$out"
+mkdir -p "$out"
+out=$(cd "$out" && pwd)
+progress "reading the views in $handoff, results in $out"
 
 # Write a wrapper that connects each port of demod_top's netlist to a port of its own name
 python3 - "$handoff/demod_top.v" "$out/demod_wrapper.v" <<'EOF'
@@ -231,6 +232,7 @@ if [[ " $parts " == *" compare "* ]]; then
           }' "$out/compare_$corner.txt"
       done
     done
+    echo "difference = model slack - netlist slack, positive where the model is optimistic"
   } > "$out/arc_difference.txt"
   cat "$out/arc_difference.txt"
   unmatched=$(cat "$out"/compare_*.txt | awk '$6 == "unmatched"' | wc -l)
@@ -238,7 +240,7 @@ if [[ " $parts " == *" compare "* ]]; then
     awk '$6 == "unmatched"' "$out"/compare_*.txt | head -n 10
     fail "$unmatched port arcs are timed on one side only"
   fi
-  largest=$(awk 'NR > 1 && NF == 7 {value = ($7 < 0 ? -$7 : $7); if (value > largest) {largest = value; line = $0}}
+  largest=$(awk 'NR > 1 && NF == 7 && $7 ~ /^-?[0-9.]+$/ {value = ($7 < 0 ? -$7 : $7); if (value > largest) {largest = value; line = $0}}
                  END {split(line, fields, " "); printf "%.3f ns (%s %s at %s)", largest, fields[2], fields[4], fields[1]}' \
             "$out/arc_difference.txt")
   echo "largest difference of a model arc from the netlist: $largest" | tee "$out/largest_difference.txt"

@@ -58,6 +58,8 @@ foreach line $lines {
     set value [expr {$command eq "set_input_delay" ? $value + $offset : $value - $offset}]
     lappend adapted "$command -clock $clock $side [format %.3f $value] $objects"
     incr moved
+  } elseif {[regexp -- {-reference_pin} $line] && ![regexp {^\s*#} $line]} {
+    error "port delay in a form that the adaptation can't read: $line"
   } elseif {[regexp {^set_max_delay \S+ -ignore_clock_latency -from \[get_ports (\S+)\] -to \[get_pins [^\]]+\]$} $line \
                -> port]} {
     lappend adapted "# asynchronous, bounded from the block's pin inside: $line"

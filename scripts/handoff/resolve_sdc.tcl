@@ -75,8 +75,8 @@ dict for {variable clock} $references {
 # Write the constraints with the literal reference pins. The placeholder keeps a pin name's own characters out of the
 # check for leftover Tcl.
 set written [list [lindex $lines 0] "" \
-  "# Written by scripts/handoff/resolve_sdc.tcl from [file tail $source_sdc] on the final layout, with each clock's" \
-  "# mean-arrival reference resolved to the register clock pin that it named there"]
+  "# Written by scripts/handoff/resolve_sdc.tcl from [file tail $source_sdc] on the final layout. The register that" \
+  "# each clock's budgets count from is named literally, so the file sources nothing."]
 foreach line [lrange $lines 1 end] {
   if {[regexp {^\s*source\s+\S*/sdc\.tcl\s*$} $line]} {
     set at [llength $written]
