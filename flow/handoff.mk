@@ -7,7 +7,7 @@ HANDOFF_THREADS = 4
 INTEGRATOR_CHECK_OUT ?= $(BUILD)/integrator_check
 INTEGRATOR_CHECK_TEST = $(BUILD)/integrator_check_test
 
-.PHONY: handoff integrator-check integrator-check-test
+.PHONY: handoff handoff-check-test integrator-check integrator-check-test
 
 # Both levels' views from their final layouts, written afresh each time
 handoff: views
@@ -55,3 +55,26 @@ integrator-check-test: views
 	  echo "FAIL: the integrator check passed unconstrained outputs"; exit 1; fi
 	grep "unconstrained endpoint" $(INTEGRATOR_CHECK_TEST)/endpoint.log
 	@echo "integrator-check-test: PASS"
+
+# Expect the hand-off's own checks to fail on broken inputs: a reference pin that is no register clock pin, and the
+# two levels' GDS swapped
+HANDOFF_CHECK_TEST = $(BUILD)/handoff_check_test
+HANDOFF_SRAMS = RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+
+handoff-check-test: views
+	@test -s $(HANDOFF_OUT)/MANIFEST || { echo "handoff-check-test: run make handoff first"; exit 1; }
+	rm -rf $(HANDOFF_CHECK_TEST) && mkdir -p $(HANDOFF_CHECK_TEST)
+	@echo "handoff-check-test: a reference pin on a register output (must fail)"
+	sed 's|-reference_pin \[get_pins {\([^}]*\)/CLK}\]|-reference_pin [get_pins {\1/Q}]|' $(HANDOFF_OUT)/carrier_demod.func.sdc \
+	  > $(HANDOFF_CHECK_TEST)/carrier_demod.func.sdc
+	@if HANDOFF_LIBERTY="$(BUILD)/views/sg13g2_stdcell_typ_1p20V_25C.lib $(foreach macro,$(HANDOFF_SRAMS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_typ_1p20V_25C.lib)" \
+	     HANDOFF_NETLIST=$(HANDOFF_OUT)/carrier_demod.v HANDOFF_DESIGN=carrier_demod HANDOFF_SDC=$(HANDOFF_CHECK_TEST)/carrier_demod.func.sdc \
+	     sta -no_init -no_splash -threads 1 -exit scripts/handoff/sdc_check.tcl > $(HANDOFF_CHECK_TEST)/sdc.log 2>&1; then \
+	  echo "FAIL: the SDC check passed a reference pin on a register output"; exit 1; fi
+	grep "is no register clock pin" $(HANDOFF_CHECK_TEST)/sdc.log
+	@echo "handoff-check-test: the partition's GDS given as the top's (must fail)"
+	@if $(PYTHON_EXE) scripts/handoff/check_gds.py --top $(HANDOFF_OUT)/carrier_demod.gds --partition $(HANDOFF_OUT)/demod_top.gds \
+	     --sram $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds $(HANDOFF_SRAMS) > $(HANDOFF_CHECK_TEST)/gds.log 2>&1; then \
+	  echo "FAIL: the GDS check passed swapped streams"; exit 1; fi
+	grep "expected demod_top alone" $(HANDOFF_CHECK_TEST)/gds.log
+	@echo "handoff-check-test: PASS"
