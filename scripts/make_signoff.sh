@@ -69,7 +69,7 @@ step handoff make make $make_flags handoff
 step integrator-check make make $make_flags integrator-check
 
 # Each project check on bad inputs, which must fail
-for check in banned-check scan-shift flat-timing hold-share ir-share antenna-strict integrator-check; do
+for check in banned-check scan-shift flat-timing hold-share ir-share antenna-strict handoff-check integrator-check; do
   step $check-test make make $make_flags $check-test
 done
 
