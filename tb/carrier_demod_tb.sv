@@ -5,6 +5,9 @@
 module carrier_demod_tb;
 
   import demod_pkg::FINGERS;
+  import demod_pkg::PILOT0_LAST;
+  import demod_pkg::PILOT1_LAST;
+  import demod_pkg::COMBINE_LAG;
 
   // case file capacities
   localparam int MAX_SAMPLES      = 65536;
@@ -14,6 +17,7 @@ module carrier_demod_tb;
   localparam int MAX_CHECKS       = 1024;
 
   localparam int SLOT_WORDS       = 512;
+  localparam int SLOT_SAMPLES     = 4096;
   localparam int DRAIN_CYCLES     = 60000;
   localparam int SHOWN_MISMATCHES = 8;
   localparam int SHOWN_ERRORS     = 60;
@@ -205,6 +209,11 @@ module carrier_demod_tb;
   int         read_delay = 0;
   int         release_hold = 0;
 
+  // releases timed to meet the next announcement
+  longint     meet_period = 0;
+  longint     meet_expected = -1;
+  int         meets = 0;
+
   // case data
   bit [31:0]  meta [16];
   bit [31:0]  samples [MAX_SAMPLES];
@@ -331,6 +340,14 @@ module carrier_demod_tb;
     if (compare_slots)
       book_ownership_read(cycle + 10);
     $display("cycle %0d: slot %0d announced in SRAM %0d", cycle, index, sram);
+    if (meet_expected >= 0) begin
+      if (cycle != meet_expected)
+        fail($sformatf("slot %0d announced in cycle %0d, but the release of slot %0d was timed to meet it in cycle %0d",
+                       index, cycle, index - 1, meet_expected));
+      else
+        meets++;
+      meet_expected = -1;
+    end
     if (!slots_allowed)
       fail("slot announced where none may be");
     else if (compare_slots && index >= slots_expected)
@@ -347,7 +364,17 @@ module carrier_demod_tb;
     read_jobs.push_back(job);
     last_read_cycle = start + SLOT_WORDS - 1;
 
+    // Present the release two cycles before the next slot's pulse, so that the partition takes it in the cycle in
+    // which it announces that slot. Slots of a regular stream are announced exactly one slot of samples apart.
     release_cycle = last_read_cycle + 3 + release_hold;
+    if (meet_period != 0 && index + 1 < slots_expected) begin
+      release_cycle = cycle + meet_period - 2;
+      meet_expected = cycle + meet_period;
+      if (release_plan.exists(release_cycle))
+        fail($sformatf("cycle %0d already holds a release", release_cycle));
+      $display("cycle %0d: release of slot %0d planned two cycles before the announcement of slot %0d in cycle %0d",
+               cycle, index, index + 1, meet_expected);
+    end
     while (release_plan.exists(release_cycle))
       release_cycle++;
     release_plan[release_cycle] = 1'b1;
@@ -508,6 +535,45 @@ module carrier_demod_tb;
     next_tag++;
     void'(book_access(earliest, access));
     return access.tag;
+  endfunction
+
+  // book an access in exactly the given cycle
+  function automatic void book_exact(input longint at, input access_t access);
+    if (at <= cycle || cfg_plan.exists(at))
+      fail($sformatf("cannot book an access in cycle %0d", at));
+    else
+      cfg_plan[at] = access;
+  endfunction
+
+  function automatic int book_read_at(input longint at, input logic [7:0] addr, input bit compare,
+                                      input logic [31:0] expected);
+    access_t access;
+
+    access.write = 1'b0;
+    access.addr = addr;
+    access.data = $urandom;
+    access.compare = compare;
+    access.expected = expected;
+    access.mask = 32'hFFFF_FFFF;
+    access.ownership = 1'b0;
+    access.tag = next_tag;
+    next_tag++;
+    book_exact(at, access);
+    return access.tag;
+  endfunction
+
+  function automatic void book_write_at(input longint at, input logic [7:0] addr, input logic [31:0] data);
+    access_t access;
+
+    access.write = 1'b1;
+    access.addr = addr;
+    access.data = data;
+    access.compare = 1'b0;
+    access.expected = '0;
+    access.mask = '0;
+    access.ownership = 1'b0;
+    access.tag = -1;
+    book_exact(at, access);
   endfunction
 
   task automatic cfg_write(input logic [7:0] addr, input logic [31:0] data);
@@ -743,6 +809,18 @@ module carrier_demod_tb;
     read_delay = int'(meta[7]);
     release_hold = int'(meta[8]);
     compare_slots = 1'b1;
+
+    // A case that releases at once and whose strobes are one slot apart, with no mid-run write, has its slots
+    // announced a fixed number of cycles apart, so each release but the last is timed to meet an announcement.
+    meet_period = 0;
+    if (read_delay == 0 && release_hold == 0 && meta[6] == 0 && slots_expected >= 2 && meta[2] >= 2) begin
+      meet_period = longint'(SLOT_SAMPLES) * interval;
+      for (int s = 1; s < int'(meta[2]); s++)
+        if (strobes[s][27:0] - strobes[s - 1][27:0] != SLOT_SAMPLES)
+          meet_period = 0;
+    end
+    if (meet_period != 0)
+      $display("case %s: each release but the last meets the next announcement", name);
     $display("case %s: %0d samples every %0d cycles, %0d strobes, %0d setup and %0d mid-run writes", name, count,
              interval, meta[2], meta[3], meta[6]);
     $display("case %s: %0d slots expected, read %0d cycles after announce, released %0d cycles after reading",
@@ -796,6 +874,8 @@ module carrier_demod_tb;
 
     if (announced < slots_expected)
       fail($sformatf("%0d slots announced, the case expects %0d", announced, slots_expected));
+    if (meet_period != 0 && meets != slots_expected - 1)
+      fail($sformatf("%0d releases met an announcement, expected %0d", meets, slots_expected - 1));
     check_events();
     if (workload)
       report_overruns_figure(interval);
@@ -922,18 +1002,79 @@ module carrier_demod_tb;
     wait_cfg_idle();
   endtask
 
+  // Meet a tracking step of finger 4 with a write of its register. Fingers 4 and 5 share a delay, so they track
+  // alike. The step cycle is found at the first pilot update by reading the register every cycle, and the second
+  // update comes one half slot of samples later. Finger 5 is written earlier in that pass, and steps from the
+  // written delay.
+  task automatic meet_tracking_step(input longint first_update, input longint half_slot, input logic [8:0] delay);
+    localparam int Before = 16;
+    localparam int After = 4 * FINGERS + 80;
+    int          tags [$];
+    longint      step_cycle = -1;
+    longint      second;
+    logic [31:0] value;
+    logic [8:0]  stepped;
+    logic [8:0]  other;
+    logic [8:0]  written4;
+    logic [8:0]  written5;
+
+    wait_cfg_idle();
+    for (longint t = first_update - Before; t < first_update + After; t++)
+      tags.push_back(book_read_at(t, REG_FINGER + 4, 1'b0, '0));
+    foreach (tags[i]) begin
+      wait_result(tags[i], value);
+      if (read_lost.exists(tags[i]))
+        fail("FINGER4 read at the first pilot update was not served");
+      if (step_cycle < 0 && value[24:16] != delay) begin
+        step_cycle = first_update - Before + i;
+        stepped = value[24:16];
+      end
+    end
+    if (step_cycle < 0) begin
+      fail("finger 4 did not step at the first pilot update, so the write cannot meet a step");
+      return;
+    end
+    cfg_read(REG_FINGER + 5, value);
+    other = value[24:16];
+    if (other != stepped)
+      fail($sformatf("fingers 4 and 5 at one delay stepped to %0d and %0d", stepped, other));
+    $display("cycle %0d: finger 4 stepped from %0d to %0d, seen from a read presented in cycle %0d", cycle, delay,
+             stepped, step_cycle);
+
+    // the write to finger 4 is taken in the step's cycle, the one to finger 5 twenty cycles earlier
+    second = step_cycle + half_slot;
+    written4 = stepped + 9'd40;
+    written5 = stepped + 9'd20;
+    book_write_at(second - 21, REG_FINGER + 5, {7'd0, written5, 15'd0, 1'b1});
+    book_write_at(second - 1, REG_FINGER + 4, {7'd0, written4, 15'd0, 1'b1});
+    wait_cycle(second + 4 * FINGERS + 40);
+    cfg_read(REG_FINGER + 4, value);
+    if (value != {7'd0, written4, 15'd0, 1'b1})
+      fail($sformatf("FINGER4 reads 0x%08h after a write in the cycle of its tracking step, expected delay %0d",
+                     value, written4));
+    cfg_read(REG_FINGER + 5, value);
+    if (value[24:16] != written5 + 9'd1 && value[24:16] != written5 - 9'd1)
+      fail($sformatf("FINGER5 reads delay %0d after a write before its tracking step, expected %0d or %0d",
+                     value[24:16], written5 - 9'd1, written5 + 9'd1));
+    $display("cycle %0d: write met the step of finger 4 (delay %0d kept), finger 5 stepped from %0d to %0d", cycle,
+             written4, written5, value[24:16]);
+  endtask
+
   // reset in mid-traffic
   task automatic run_reset();
     localparam int Interval = 32;
     localparam int Count = 6800;
     localparam int BurstFirst = 4640;
     localparam int BurstLength = 40;
+    localparam int Boundary = 6;
     longint      sample_at [Count];
     longint      at;
     longint      release_cycle;
     logic [31:0] value;
     int          restart;
     bit          estimate_seen;
+    read_job_t   job;
+    logic [8:0]  shared_delay;
 
     power_on_reset();
     expect_reset_values();
@@ -978,6 +1119,10 @@ module carrier_demod_tb;
     cfg_write(REG_EL_THRESH, 32'h40);
     enable_fingers(24);
     wait_cfg_idle();
+    cfg_read(REG_FINGER + 4, value);
+    shared_delay = value[24:16];
+    cfg_write(REG_FINGER + 5, value);
+    wait_cfg_idle();
 
     at = cycle + Interval + 8;
     for (int w = 0; w < Count; w++) begin
@@ -985,13 +1130,17 @@ module carrier_demod_tb;
       sample_plan[at] = $urandom;
       at += (w >= BurstFirst && w < BurstFirst + BurstLength - 1) ? 1 : Interval;
     end
-    strobe_plan[sample_at[5] + Interval / 2] = 1'b1;
-    strobe_plan[sample_at[5] + Interval / 2 + 1] = 1'b1;
+    strobe_plan[sample_at[Boundary - 1] + Interval / 2] = 1'b1;
+    strobe_plan[sample_at[Boundary - 1] + Interval / 2 + 1] = 1'b1;
     cycle_limit = sample_at[Count - 1] + 20000;
-    $display("reset: %0d samples every %0d cycles, PN-period strobe before sample 6", Count, Interval);
+    $display("reset: %0d samples every %0d cycles, PN-period strobe before sample %0d", Count, Interval, Boundary);
 
     // keep the first slot's SRAM owned up to the reset
     release_hold = 1_000_000;
+
+    // the pass of the last pilot chip starts once its position plus the combining lag has been accepted
+    meet_tracking_step(sample_at[Boundary + 2 * PILOT0_LAST + COMBINE_LAG],
+                       longint'(2 * (PILOT1_LAST - PILOT0_LAST)) * Interval, shared_delay);
 
     // expect one slot announced and a missing strobe before the reset
     wait_cycle(sample_at[4630]);
@@ -1021,6 +1170,12 @@ module carrier_demod_tb;
       fail("no sample lost in the burst before the reset");
     $display("cycle %0d: slot held, %0d samples lost in the burst so far", cycle, value[15:0]);
 
+    // read the held slot again, so that slot-buffer reads are in flight at the reset
+    job.slot = 0;
+    job.sram = 1'b0;
+    job.start = cycle + 1;
+    read_jobs.push_back(job);
+
     // reset in the cycle of a lost sample's event, with reads in flight, and write and strobe during it
     assert_reset_at_event(sample_at[BurstFirst + BurstLength - 1]);
     $display("cycle %0d: rst_n asserted with stat_event high", cycle);
@@ -1032,11 +1187,16 @@ module carrier_demod_tb;
     strobe_plan[cycle + 6] = 1'b1;
     release_plan[cycle + 7] = 1'b1;
 
-    // serve an access presented with the release
+    // Serve accesses from the cycle in which rst_n rises, one a cycle. A release with no SRAM owned goes with the
+    // first. The read of EL_THRESH in the cycle after its write returns the written value.
     release_cycle = cycle + 20;
     reset_release_at = release_cycle;
-    void'(book_read(release_cycle, REG_CTRL, 1'b1, 32'h0, 32'hFFFF_FFFF));
-    wait_cycle(release_cycle + 3);
+    void'(book_read_at(release_cycle, REG_CTRL, 1'b1, 32'h0));
+    release_plan[release_cycle] = 1'b1;
+    book_write_at(release_cycle + 1, REG_EL_THRESH, 32'h0000_0ABC);
+    void'(book_read_at(release_cycle + 2, REG_EL_THRESH, 1'b1, 32'h0000_0ABC));
+    book_write_at(release_cycle + 3, REG_EL_THRESH, 32'h0000_1000);
+    wait_cycle(release_cycle + 6);
     $display("cycle %0d: rst_n released at cycle %0d", cycle, release_cycle);
     expect_reset_values();
     $display("cycle %0d: registers at reset values after the reset", cycle);
