@@ -430,7 +430,8 @@ module demod_top_tb;
   // Sample streams and slot strobes
   //
   // Sample k of carrier C is driven in stream cycle carrier_start[C] + k * sample_interval, with random data
-  // between samples. A strobe for boundary B rises half a sample interval before sample B.
+  // between samples, except that the burst_length samples from burst_first[C] follow each other cycle by cycle.
+  // A strobe for boundary B rises half a sample interval before sample B.
 
   logic [31:0] sample_mem [4][SAMPLE_MAX];
   int          sample_count = 0;
@@ -447,6 +448,8 @@ module demod_top_tb;
   int          next_strobe [4];
   longint      next_strobe_at [4];
   int          strobe_left [4];
+  int          burst_first [4] = '{-1, -1, -1, -1};
+  int          burst_length [4] = '{0, 0, 0, 0};
 
   function automatic longint strobe_time(input int carrier, input int index);
     return carrier_start[carrier] + longint'(strobe_boundary[carrier][index]) * sample_interval - sample_interval / 2;
@@ -476,8 +479,12 @@ module demod_top_tb;
       if (stream_on && next_sample[c] < sample_count && stream_cycle == next_sample_at[c]) begin
         smp_valid[c] = 1'b1;
         smp_data[c] = sample_mem[c][next_sample[c]];
+        if (next_sample[c] >= burst_first[c] && next_sample[c] < burst_first[c] + burst_length[c] - 1) begin
+          next_sample_at[c] = next_sample_at[c] + 1;
+        end else begin
+          next_sample_at[c] = next_sample_at[c] + sample_interval;
+        end
         next_sample[c] = next_sample[c] + 1;
-        next_sample_at[c] = next_sample_at[c] + sample_interval;
       end else if (smp_valid[c]) begin
         smp_valid[c] = 1'b0;
         smp_data[c] = $urandom;
@@ -503,10 +510,20 @@ module demod_top_tb;
   longint stall_start = 0;
   longint stall_length = 0;
   bit     toggle_after_stall = 1'b0;
+  bit     decoder_held = 1'b0;
+  bit     decoder_paced = 1'b0;
 
   task automatic ready_step();
     longint position;
     position = stream_cycle - stream_base;
+    if (decoder_held) begin
+      dec_ready = 1'b0;
+      return;
+    end
+    if (decoder_paced) begin
+      dec_ready = (stream_cycle % 4) != 3;
+      return;
+    end
     case (ready_mode)
       1: dec_ready = (stream_cycle % 4) != 3;
       2: begin
@@ -539,6 +556,11 @@ module demod_top_tb;
   int          packets_received = 0;
   int          packets_aborted = 0;
   int          words_received = 0;
+  int          hold_after = -1;        // hold the decoder once this many packets have arrived
+  bit          cut_allowed = 1'b0;     // a demod reset may cut the packet in delivery
+  int          packets_cut = 0;
+  bit          words_forbidden = 1'b0;
+  int          stalled_level = 0;      // highest FIFO_LEVEL read in a stall
 
   // Decoder stream sink
 
@@ -632,6 +654,10 @@ module demod_top_tb;
 
   task automatic take_word(input logic [31:0] data, input logic last);
     words_received++;
+    if (words_forbidden) begin
+      fail($sformatf("decoder word 0x%08x after the demod reset emptied the FIFO", data));
+      return;
+    end
     if (!packets_expected) begin
       fail($sformatf("decoder word 0x%08x with no packet expected", data));
       return;
@@ -650,7 +676,39 @@ module demod_top_tb;
     if (last) begin
       close_packet();
       receive_length = 0;
+      if (packets_received == hold_after) begin
+        decoder_held = 1'b1;
+        $display("[%0.1f ns] decoder held after %0d packets", $realtime, packets_received);
+      end
     end
+  endtask
+
+  // A demod reset has cut the packet in delivery: what arrived must begin the expected packet
+  task automatic cut_packet();
+    int match;
+    match = -1;
+    for (int p = 0; p < packet_total; p++) begin
+      if (packet_mem[packet_first[p]][31:0] == receive_buffer[0]) match = p;
+    end
+    if (!cut_allowed) begin
+      fail($sformatf("packet 0x%08x cut by a demod reset after %0d words", receive_buffer[0], receive_length));
+      return;
+    end
+    if (match < 0 || packet_seen[match]) begin
+      fail($sformatf("cut packet with unexpected header 0x%08x", receive_buffer[0]));
+      return;
+    end
+    packet_seen[match] = 1'b1;
+    packets_cut++;
+    for (int i = 0; i < receive_length; i++) begin
+      if (i >= packet_length[match] || receive_buffer[i] !== packet_mem[packet_first[match] + i][31:0]) begin
+        fail($sformatf("cut packet 0x%08x word %0d is 0x%08x, expected 0x%08x", receive_buffer[0], i,
+                       receive_buffer[i], packet_mem[packet_first[match] + i][31:0]));
+        return;
+      end
+    end
+    $display("[%0.1f ns] packet 0x%08x: cut by the demod reset after %0d of %0d words, all as expected", $realtime,
+             receive_buffer[0], receive_length, packet_length[match]);
   endtask
 
   // A word moves at the coming edge when dec_valid, as read now, and dec_ready, as just driven, are high.
@@ -658,6 +716,7 @@ module demod_top_tb;
     if (!outputs_checked) return;
     if (!rst_demod_n) begin
       if (dec_valid !== 1'b0) fail("dec_valid high while rst_demod_n is low");
+      if (receive_length != 0) cut_packet();
       held_valid = 1'b0;
       receive_length = 0;
     end else begin
@@ -819,6 +878,7 @@ module demod_top_tb;
 
   // Drain for DRAIN_CYCLES, or less once the design is idle: no slot announced, no hypothesis completed,
   // no decoder word and an empty FIFO for IDLE_CYCLES, the stall over, and at least DRAIN_MIN cycles gone.
+  // While the decoder is held, a FIFO level that stays the same counts as idle.
   localparam int DRAIN_MIN   = 2048;
   localparam int IDLE_CYCLES = 2048;
   localparam int IDLE_POLL   = 1024;
@@ -830,11 +890,13 @@ module demod_top_tb;
     longint      last_activity;
     int          last_words;
     logic [31:0] value;
+    logic [31:0] last_level;
     bit          busy;
     start = demod_cycle;
     quiet_since = demod_cycle;
     last_activity = -1;
     last_words = words_received;
+    last_level = 32'hFFFF_FFFF;
     while (demod_cycle - start < DRAIN_CYCLES) begin
       repeat (IDLE_POLL) @(posedge clk_demod);
       activity = 0;
@@ -845,10 +907,12 @@ module demod_top_tb;
         activity += longint'(value[15:0]) << 20;
       end
       ahb_read(REG_FIFO_LEVEL, value);
-      busy = activity != last_activity || value != 0 || words_received != last_words || dec_valid !== 1'b0
+      busy = activity != last_activity || words_received != last_words
+             || (decoder_held ? value != last_level : (value != 0 || dec_valid !== 1'b0))
              || (ready_mode == 2 && stream_cycle - stream_base < stall_start + stall_length);
       last_activity = activity;
       last_words = words_received;
+      last_level = value;
       if (busy) quiet_since = demod_cycle;
       if (demod_cycle - quiet_since >= IDLE_CYCLES && demod_cycle - start >= DRAIN_MIN) break;
     end
@@ -856,10 +920,169 @@ module demod_top_tb;
              packets_received, words_received);
   endtask
 
+  // Traffic around the resets of a case run
+
+  // Reset the fabric domain alone while the demod domain tests hypotheses, with a partition read in flight and
+  // NONSEQ writes of random data to the thresholds shown in reset. The first access, in the first cycle after the
+  // release, reads the window's countdown, which must go on.
+  task automatic fabric_reset_in_traffic(input longint window);
+    logic [31:0] value;
+    $display("[%0.1f ns] rst_fab_n alone in the perf window, with a partition read in flight", $realtime);
+    ahb_write(REG_IRQ_ENABLE, 32'h0000_0FFF);
+    fab_step();
+    queue_set(0, car_addr(1, CAR_STATUS), 1'b0, 32'h0);
+    fork
+      ahb_run(1, 1'b1);
+      begin
+        repeat (4) fab_step();
+        #2.0 rst_fab_n = 1'b0;
+      end
+    join
+    if (result_done[0]) fail("the partition read ended before rst_fab_n, so the reset met no access");
+    repeat (3) begin
+      ahb_hsel   = 1'b1;
+      ahb_htrans = TRANS_NONSEQ;
+      ahb_hwrite = 1'b1;
+      ahb_hsize  = SIZE_WORD;
+      ahb_haddr  = thresh_addr($urandom_range(4, 0));
+      ahb_hwdata = $urandom;
+      fab_step();
+    end
+    rst_fab_n = 1'b1;
+    queue_set(0, REG_PERF_CYCLES, 1'b0, 32'h0);
+    ahb_run(1, 1'b1);
+    if (!result_done[0] || result_resp[0]) begin
+      fail("first access after rst_fab_n in the perf window not served");
+    end else if (result_rdata[0] == 0 || result_rdata[0] >= window) begin
+      fail($sformatf("PERF_CYCLES reads %0d after rst_fab_n in a window of %0d", result_rdata[0], window));
+    end
+    ahb_expect(REG_IRQ_ENABLE, 32'h0, "IRQ_ENABLE after rst_fab_n in the perf window");
+    ahb_expect(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS after rst_fab_n in the perf window");
+  endtask
+
+  // Write PERF_CYCLES while the window counts transforms: both the window and the count start again
+  task automatic restart_perf_window();
+    logic [31:0] counted;
+    logic [31:0] value;
+    longint      written_at;
+    ahb_write(REG_PERF_CYCLES, 32'd100000);
+    repeat (1000) @(posedge clk_demod);
+    ahb_read(REG_PERF_COUNT, counted);
+    if (counted == 0) fail("no transform counted after the perf window, so a restart shows nothing");
+    written_at = demod_cycle;
+    ahb_write(REG_PERF_CYCLES, 32'd2000);
+    ahb_read(REG_PERF_COUNT, value);
+    if (value >= counted || value > demod_cycle - written_at + 1) begin
+      fail($sformatf("PERF_COUNT reads %0d %0d cycles after a restart, %0d before it", value,
+                     demod_cycle - written_at, counted));
+    end
+    ahb_read(REG_PERF_CYCLES, value);
+    if (value == 0 || value >= 2000) fail($sformatf("PERF_CYCLES reads %0d after a restart at 2000", value));
+    repeat (2000) @(posedge clk_demod);
+    ahb_expect(REG_PERF_CYCLES, 32'h0, "PERF_CYCLES after the restarted window");
+    ahb_read(REG_PERF_COUNT, value);
+    if (value > 2001) fail($sformatf("PERF_COUNT %0d in a restarted window of 2000 cycles", value));
+    $display("[%0.1f ns] perf window restarted after %0d transforms, %0d in the new window", $realtime, counted, value);
+  endtask
+
+  // Clear RUN and disable entry 0, which every carrier has compared, while every carrier's slot is under test.
+  // The tests go on and the entry is not tested again, so the case's results stand.
+  task automatic change_settings_in_slot();
+    logic [31:0] value;
+    for (int c = 0; c < 4; c++) begin
+      ahb_read(REG_HYP_COUNT + 12'(4 * c), value);
+      if (value == 0 || value >= HYP_ENTRIES) fail($sformatf("carrier %0d has compared %0d entries", c, value));
+      ahb_read(REG_DET_COUNT + 12'(4 * c), value);
+      if (value != 0) fail($sformatf("carrier %0d has detected before the settings change", c));
+    end
+    ahb_write(REG_CTRL, 32'h0);
+    ahb_write(REG_HYP, 32'h0);
+    $display("[%0.1f ns] RUN cleared and entry 0 disabled with every carrier's slot under test", $realtime);
+  endtask
+
+  // Read the FIFO's level while the decoder stalls
+  task automatic poll_stalled_fifo();
+    logic [31:0] value;
+    ahb_read(REG_FIFO_LEVEL, value);
+    if (value > 1024) fail($sformatf("FIFO_LEVEL reads %0d in the stall", value));
+    if (int'(value) > stalled_level) stalled_level = int'(value);
+  endtask
+
+  // Reset the demod domain alone in mid-delivery of the held packet, with the streams running and a partition
+  // read in flight. The first access, in the first fabric cycle after the release, must end in ERROR at once.
+  task automatic demod_reset_in_delivery(input int held);
+    logic [31:0] status;
+    logic [31:0] value;
+    int          extra;
+
+    // resume the streams with random samples
+    extra = 2000;
+    for (int c = 0; c < 4; c++) begin
+      for (int k = sample_count; k < sample_count + extra; k++) sample_mem[c][k] = $urandom;
+      next_sample_at[c] = stream_cycle + 2 + 7 * c;
+    end
+    sample_count = sample_count + extra;
+
+    ahb_write(REG_IRQ_ENABLE, 32'h0000_0A5A);
+    ahb_read(REG_IRQ_STATUS, status);
+    cut_allowed = 1'b1;
+    decoder_held = 1'b0;
+    decoder_paced = 1'b1;
+    while (receive_length < packet_length[held] / 2) @(posedge clk_demod);
+    $display("[%0.1f ns] rst_demod_n alone after %0d words of packet 0x%08x, with a partition read in flight",
+             $realtime, receive_length, receive_buffer[0]);
+    fab_step();
+    queue_set(0, car_addr(2, CAR_STATUS), 1'b0, 32'h0);
+    fork
+      ahb_run(1, 1'b1);
+      begin
+        repeat (3) fab_step();
+        #1.1 rst_demod_n = 1'b0;
+      end
+    join
+    if (!result_done[0] || !result_resp[0]) fail("partition read in flight at the demod reset did not end with ERROR");
+    repeat (30) @(posedge clk_demod);
+    #2.7 rst_demod_n = 1'b1;
+    cut_allowed = 1'b0;
+    words_forbidden = 1'b1;
+    queue_set(0, REG_FIFO_LEVEL, 1'b0, 32'h0);
+    ahb_run(1);
+    if (!result_done[0] || !result_resp[0] || result_waits[0] != 1) begin
+      fail("first access after the demod reset did not end in ERROR at once");
+    end
+    wait_demod_access("after the demod reset in mid-delivery");
+
+    // demod registers at reset values, fabric registers kept
+    ahb_expect(REG_FIFO_LEVEL, 32'h0, "FIFO_LEVEL after the demod reset in mid-delivery");
+    if (dec_valid !== 1'b0) fail("dec_valid high after the demod reset in mid-delivery");
+    ahb_expect(REG_CTRL, 32'h0, "CTRL after the demod reset");
+    for (int n = 0; n < 5; n++) ahb_expect(thresh_addr(n), 32'h0, "THRESH after the demod reset");
+    ahb_expect(REG_HYP, 32'h0, "HYP0 after the demod reset");
+    for (int c = 0; c < 4; c++) begin
+      ahb_expect(REG_DET_COUNT + 12'(4 * c), 32'h0, "DET_COUNT after the demod reset");
+      ahb_expect(REG_DROP_COUNT + 12'(4 * c), 32'h0, "DROP_COUNT after the demod reset");
+      ahb_expect(REG_HYP_COUNT + 12'(4 * c), 32'h0, "HYP_COUNT after the demod reset");
+      ahb_expect(REG_ENERGY + 12'(4 * c), 32'h0, "ENERGY after the demod reset");
+      ahb_expect(car_addr(c, CAR_CTRL), 32'h0, "partition CTRL after the demod reset");
+      ahb_expect(car_addr(c, CAR_STATUS), 32'h0, "partition STATUS after the demod reset");
+      ahb_expect(car_addr(c, CAR_SLOTS_DONE), 32'h0, "SLOTS_DONE after the demod reset");
+    end
+    ahb_expect(REG_IRQ_STATUS, status, "IRQ_STATUS, kept through the demod reset");
+    ahb_expect(REG_IRQ_ENABLE, 32'h0000_0A5A, "IRQ_ENABLE, kept through the demod reset");
+    fab_step();
+    if (ahb_irq !== |(status[11:0] & 12'hA5A)) fail("ahb_irq does not follow the kept status after the demod reset");
+    repeat (2000) @(posedge clk_demod);
+    decoder_paced = 1'b0;
+    words_forbidden = 1'b0;
+  endtask
+
   // Case run
   //
   // Loads <case root>/<name>, writes the setup registers, streams the four carriers, measures the
-  // perf window if there is one, drains, then checks registers, packets and drops.
+  // perf window if there is one, drains, then checks registers, packets and drops. A run with a perf
+  // window also resets the fabric domain alone inside it, and restarts the window, clears RUN and
+  // disables entry 0 after it. A run with a stall reads the FIFO's level in the stall, holds its last
+  // packet in the FIFO and ends with a demod reset in mid-delivery.
 
   task automatic run_case(input string root, input string name);
     string       directory;
@@ -875,12 +1098,20 @@ module demod_top_tb;
     int          missing;
     real         rate;
     logic [11:0] events;
+    int          kept;
+    int          held;
+    logic [31:0] expected;
 
     directory = {root, "/", name};
     load_case(directory, write_count, check_count, perf_start, perf_length);
     watchdog_limit = stream_base + longint'(sample_count) * sample_interval + 3 * longint'(meta_mem[11])
                      + stall_length + DRAIN_CYCLES + 100000;
     packets_expected = 1'b1;
+
+    // a run with a stall holds its last packet in the FIFO for a demod reset in mid-delivery
+    kept = 0;
+    for (int p = 0; p < packet_total; p++) kept += packet_unstarted[p] ? 0 : 1;
+    if (ready_mode == 2) hold_after = kept - 1;
 
     reset_both();
 
@@ -897,7 +1128,8 @@ module demod_top_tb;
       ahb_write(REG_PERF_CYCLES, 32'(perf_length));
       $display("[%0.1f ns] perf window of %0d cycles started at carrier 0 sample %0d", $realtime, perf_length,
                next_sample[0]);
-      repeat (perf_length) @(posedge clk_demod);
+      repeat (perf_length / 2) @(posedge clk_demod);
+      fabric_reset_in_traffic(perf_length);
       do begin
         repeat (100) @(posedge clk_demod);
         ahb_read(REG_PERF_CYCLES, value);
@@ -910,9 +1142,15 @@ module demod_top_tb;
         fail($sformatf("PERF_COUNT %0d exceeds two banks at one transform every other cycle", perf_count));
       end
       if (rate < 999.0) $display("note: wht_per_kcycle %0.1f is below the goal of 999", rate);
+      restart_perf_window();
+      change_settings_in_slot();
     end
     while (!stream_finished()) begin
       @(posedge clk_demod);
+      if (ready_mode == 2 && (stream_cycle - stream_base - stall_start) % 4096 == 4095
+          && stream_cycle - stream_base < stall_start + stall_length) begin
+        poll_stalled_fifo();
+      end
       if (stream_cycle - last_report >= 50000) begin
         last_report = stream_cycle;
         $display("[%0.1f ns] stream cycle %0d: carrier 0 sample %0d of %0d, %0d packets, %0d words received",
@@ -920,11 +1158,40 @@ module demod_top_tb;
       end
     end
     $display("[%0.1f ns] all samples sent, draining", $realtime);
+
+    // decover credits stop once a vector's eight words and the status word no longer fit
+    if (ready_mode == 2) begin
+      $display("case %s: FIFO_LEVEL reached %0d in the stall", name, stalled_level);
+      if (stalled_level < 1024 - 8) fail($sformatf("FIFO_LEVEL reached only %0d in the stall", stalled_level));
+    end
     drain();
+
+    // settings changed in mid-slot go back to the case's values
+    if (perf_length > 0) begin
+      for (int i = 0; i < write_count; i++) begin
+        if (write_mem[i][43:32] == REG_CTRL || write_mem[i][43:32] == REG_HYP) begin
+          ahb_write(write_mem[i][43:32], write_mem[i][31:0]);
+        end
+      end
+    end
+
+    // the held packet waits whole in the FIFO
+    held = -1;
+    if (decoder_held) begin
+      for (int p = 0; p < packet_total; p++) begin
+        if (!packet_seen[p] && !packet_unstarted[p]) held = p;
+      end
+      if (held < 0) begin
+        fail("decoder held with no packet left");
+        decoder_held = 1'b0;
+      end
+    end
 
     // end checks from the model
     for (int i = 0; i < check_count; i++) begin
-      ahb_expect(check_mem[i][43:32], check_mem[i][31:0], "end check");
+      expected = check_mem[i][31:0];
+      if (check_mem[i][43:32] == REG_FIFO_LEVEL && held >= 0) expected = 32'(packet_length[held]);
+      ahb_expect(check_mem[i][43:32], expected, "end check");
     end
     $display("case %s: %0d end checks read", name, check_count);
 
@@ -950,6 +1217,7 @@ module demod_top_tb;
     ahb_read(REG_IRQ_ENABLE, value);
     fab_step();
     if (ahb_irq !== |(events & value[11:0])) fail($sformatf("ahb_irq is %b with IRQ_ENABLE 0x%03x", ahb_irq, value));
+    if (held >= 0) demod_reset_in_delivery(held);
     ahb_expect(REG_FIFO_LEVEL, 32'h0, "FIFO_LEVEL after the drain");
     if (dec_valid !== 1'b0) fail("dec_valid high after the drain");
     if (receive_length != 0) fail($sformatf("packet left open after %0d words", receive_length));
@@ -966,8 +1234,9 @@ module demod_top_tb;
         fail($sformatf("packet 0x%08x was not aborted after its header", packet_mem[packet_first[p]][31:0]));
       end
     end
-    $display("case %s: %0d of %0d packets received, %0d aborted, %0d missing, DROP_COUNT total %0d",
-             name, packets_received, packet_total, packets_aborted, missing, drops);
+    $display("case %s: %0d of %0d packets received, %0d aborted, %0d cut, %0d missing, DROP_COUNT total %0d",
+             name, packets_received, packet_total, packets_aborted, packets_cut, missing, drops);
+    if (held >= 0 && packets_cut != 1) fail("the held packet was not cut by the demod reset");
     if (missing + packets_aborted != drops) begin
       fail($sformatf("%0d missing and %0d aborted packets against DROP_COUNT total %0d", missing, packets_aborted,
                      drops));
@@ -1314,20 +1583,56 @@ module demod_top_tb;
     $display("FIGURE cycles %0d", demod_cycle);
   endtask
 
+  // Write 1 to one IRQ_STATUS bit in each of a run of fabric cycles. A flag that arrives in a clearing cycle must
+  // win, so ahb_irq, which follows the status one cycle later, is high for single cycles. Events of one kind are
+  // flagged at least two fabric cycles apart, so two high cycles in a row mean a clear was lost.
+  task automatic clear_status_every_cycle(input int bit_index, input int cycles, output int pulses,
+                                          output int doubles);
+    logic previous;
+    pulses = 0;
+    doubles = 0;
+    previous = 1'b0;
+    fab_step();
+    ahb_hsel   = 1'b1;
+    ahb_haddr  = REG_IRQ_STATUS;
+    ahb_htrans = TRANS_NONSEQ;
+    ahb_hwrite = 1'b1;
+    ahb_hsize  = SIZE_WORD;
+    fab_step();
+    ahb_hwdata = 32'(1) << bit_index;
+    for (int i = 0; i < cycles; i++) begin
+      if (i == cycles - 1) drive_idle();
+      fab_step();
+      if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0) fail("IRQ_STATUS write not served without wait states");
+      if (ahb_irq === 1'b1) begin
+        pulses++;
+        if (previous) doubles++;
+      end
+      previous = (ahb_irq === 1'b1);
+    end
+  endtask
+
   // Interrupts across resets
   //
   // Carriers 0 to 2 each get one early strobe (STROBE_EARLY counts one, an odd number of events) and
-  // carrier 3 none. Each domain is then reset alone; no status bit may set.
+  // carrier 3 none. Each domain is then reset alone; no status bit may set. Before that, carrier 3 loses
+  // samples in a burst while its status bit is cleared in every fabric cycle.
 
   localparam int IRQ_SAMPLES  = 1100;
   localparam int IRQ_BOUNDARY = 560;
+  localparam int IRQ_BURST    = 700;
+  localparam int IRQ_CLEARS   = 64;
 
   task automatic test_irq_reset();
     logic [31:0] value;
+    int          overruns;
+    int          pulses;
+    int          doubles;
     watchdog_limit = 200000;
     reset_both();
     ahb_write(REG_IRQ_ENABLE, 32'h0000_0FFF);
     ahb_expect(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS after reset");
+    for (int k = 0; k < FINGERS; k++) ahb_write(car_addr(3, CAR_FINGER + k), {7'h0, 9'(40 + 70 * k), 15'h0, 1'b1});
 
     // early strobes
     $display("irq_reset: PN-period strobe at sample 0, an early strobe at sample %0d on carriers 0 to 2",
@@ -1344,13 +1649,34 @@ module demod_top_tb;
       strobe_width[c][1] = 1;
       strobe_count[c] = (c == 3) ? 1 : 2;
     end
+    burst_first[3] = IRQ_BURST;
+    burst_length[3] = 16;
     @(posedge clk_demod);
     start_stream();
+
+    // clear carrier 3's bit in every fabric cycle from just before its burst until its events have arrived
+    while (next_sample[3] < IRQ_BURST) @(posedge clk_demod);
+    repeat (sample_interval - 8) @(posedge clk_demod);
+    $display("irq_reset: carrier 3 burst of back-to-back samples with IRQ_STATUS[3] cleared in every fabric cycle");
+    clear_status_every_cycle(3, IRQ_CLEARS, pulses, doubles);
+    repeat (40) fab_step();
+    ahb_read(car_addr(3, CAR_SMP_OVERRUNS), value);
+    overruns = int'(value[15:0]);
+    $display("irq_reset: %0d samples lost, ahb_irq high in %0d single cycles of %0d clearing cycles", overruns, pulses,
+             IRQ_CLEARS);
+    if (overruns == 0) fail("the burst lost no sample, so no event met a clear");
+    if (pulses == 0) fail($sformatf("%0d samples lost, but no event was flagged while the bit was cleared", overruns));
+    if (pulses > overruns) fail($sformatf("%0d flags for %0d lost samples", pulses, overruns));
+    if (doubles != 0) fail($sformatf("ahb_irq high in %0d pairs of clearing cycles", doubles));
+    ahb_write(REG_IRQ_STATUS, 32'h0000_0008);
+    ahb_expect(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS after the burst");
+
     while (!stream_finished()) @(posedge clk_demod);
     repeat (200) @(posedge clk_demod);
     for (int c = 0; c < 4; c++) begin
       ahb_expect(car_addr(c, CAR_STROBE_EARLY), (c == 3) ? 32'h0 : 32'h1, $sformatf("carrier %0d STROBE_EARLY", c));
-      ahb_expect(car_addr(c, CAR_SMP_OVERRUNS), 32'h0, $sformatf("carrier %0d SMP_OVERRUNS", c));
+      ahb_expect(car_addr(c, CAR_SMP_OVERRUNS), (c == 3) ? 32'(overruns) : 32'h0,
+                 $sformatf("carrier %0d SMP_OVERRUNS", c));
       ahb_expect(car_addr(c, CAR_STROBE_MISSING), 32'h0, $sformatf("carrier %0d STROBE_MISSING", c));
       ahb_expect(car_addr(c, CAR_LATE_RELEASES), 32'h0, $sformatf("carrier %0d LATE_RELEASES", c));
       ahb_read(car_addr(c, CAR_STATUS), value);
@@ -1524,12 +1850,17 @@ module demod_top_tb;
     ahb_expect(car_addr(0, CAR_CHAN), 32'h0, "CHAN after a write");
     ahb_write(car_addr(0, CAR_FINGER), 32'h0001_0000);
 
-    // performance window without slots
+    // performance window without slots, written again while it counts down
     ahb_write(REG_PERF_CYCLES, 32'd3000);
     ahb_read(REG_PERF_CYCLES, value);
     if (value == 0 || value >= 3000) fail($sformatf("PERF_CYCLES reads %0d soon after a write of 3000", value));
-    repeat (3100) @(posedge clk_demod);
-    ahb_expect(REG_PERF_CYCLES, 32'h0, "PERF_CYCLES after the window");
+    ahb_write(REG_PERF_CYCLES, 32'd200);
+    ahb_read(REG_PERF_CYCLES, value);
+    if (value == 0 || value >= 200) begin
+      fail($sformatf("PERF_CYCLES reads %0d after a write of 200 into a running window", value));
+    end
+    repeat (250) @(posedge clk_demod);
+    ahb_expect(REG_PERF_CYCLES, 32'h0, "PERF_CYCLES after the restarted window");
     ahb_expect(REG_PERF_COUNT, 32'h0, "PERF_COUNT with no slots");
 
     // unmapped addresses
