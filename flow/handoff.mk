@@ -56,10 +56,12 @@ integrator-check-test: views
 	grep "unconstrained endpoint" $(INTEGRATOR_CHECK_TEST)/endpoint.log
 	@echo "integrator-check-test: PASS"
 
-# Expect the hand-off's own checks to fail on broken inputs: a reference pin that is no register clock pin, and the
-# two levels' GDS swapped
+# Expect the hand-off's own checks to fail on broken inputs: a reference pin that is no register clock pin, the two
+# levels' GDS swapped, a closed keep-out in the abstract, and a keep-out that misses the layout's
 HANDOFF_CHECK_TEST = $(BUILD)/handoff_check_test
 HANDOFF_SRAMS = RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+HANDOFF_LEF_CHECK = --abstract $(HANDOFF_OUT)/logs/demod_top.abstract.lef --gds $(HANDOFF_OUT)/demod_top.gds \
+  --layer-map $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
 
 handoff-check-test: views
 	@test -s $(HANDOFF_OUT)/MANIFEST || { echo "handoff-check-test: run make handoff first"; exit 1; }
@@ -77,4 +79,21 @@ handoff-check-test: views
 	     --sram $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds $(HANDOFF_SRAMS) > $(HANDOFF_CHECK_TEST)/gds.log 2>&1; then \
 	  echo "FAIL: the GDS check passed swapped streams"; exit 1; fi
 	grep "expected demod_top alone" $(HANDOFF_CHECK_TEST)/gds.log
+	@echo "handoff-check-test: the abstract as write_abstract_lef wrote it, with the keep-out closed (must fail)"
+	@if $(PYTHON_EXE) scripts/handoff/check_lef.py $(HANDOFF_LEF_CHECK) --lef $(HANDOFF_OUT)/logs/demod_top.abstract.lef \
+	     --keepout $(HANDOFF_OUT)/logs/demod_top.keepout > $(HANDOFF_CHECK_TEST)/lef.log 2>&1; then \
+	  echo "FAIL: the abstract check passed a closed keep-out"; exit 1; fi
+	grep "the obstructions differ from the outline less the keep-out" $(HANDOFF_CHECK_TEST)/lef.log
+	@echo "handoff-check-test: a keep-out list without the Metal1 rails that the stream holds (must fail)"
+	grep -v '^Metal1 ' $(HANDOFF_OUT)/logs/demod_top.keepout > $(HANDOFF_CHECK_TEST)/rails.keepout
+	@if $(PYTHON_EXE) scripts/handoff/check_lef.py $(HANDOFF_LEF_CHECK) --lef $(HANDOFF_OUT)/demod_top.lef \
+	     --keepout $(HANDOFF_CHECK_TEST)/rails.keepout > $(HANDOFF_CHECK_TEST)/rails.log 2>&1; then \
+	  echo "FAIL: the abstract check passed a keep-out list that misses the stream's rails"; exit 1; fi
+	grep "shapes inside the keep-out differ from the stream's on Metal1" $(HANDOFF_CHECK_TEST)/rails.log
+	@echo "handoff-check-test: a keep-out lower and wider than the layout's, over cells and wires (must fail)"
+	@if openroad -python -no_init -no_splash -threads 1 -exit scripts/handoff/keepout.py $(HANDOFF_TOP_RESULTS)/6_final.odb \
+	     --fraction-x 0.80 --fraction-y 0.75 --out $(HANDOFF_CHECK_TEST)/wide.keepout > $(HANDOFF_CHECK_TEST)/keepout.log 2>&1; then \
+	  echo "FAIL: the keep-out check passed a keep-out over cells"; exit 1; fi
+	grep "no hard placement blockage at the keep-out" $(HANDOFF_CHECK_TEST)/keepout.log
+	grep "cells or shapes in the keep-out below TopMetal2" $(HANDOFF_CHECK_TEST)/keepout.log
 	@echo "handoff-check-test: PASS"

@@ -54,20 +54,27 @@ throttle() {
 }
 
 # Check the tools and inputs
-for tool in openroad sta timeout sha256sum; do
+for tool in openroad sta timeout sha256sum python3; do
   command -v $tool >/dev/null || fail "$tool not found"
 done
 [ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
 [ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set"
 [ -n "${PYTHON_EXE:-}" ] || fail "PYTHON_EXE (a Python with the klayout module) is not set"
 rules=$FLOW_HOME/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+layer_map=$FLOW_HOME/platforms/ihp-sg13g2/sg13g2.map
 views=build/views
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram
 macros="RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist"
 levels="carrier_demod demod_top"
 corners="slow typ fast"
 modes="func shift"
-need "$rules" scripts/restricted_views.py scripts/banned_cells.txt
+need "$rules" "$layer_map" scripts/restricted_views.py scripts/banned_cells.txt flow/common.mk
+
+# Fuse-bank keep-out of the top, as fractions of the die where it begins
+keepout_x=$(sed -n 's/^export KEEPOUT_X *= *//p' flow/common.mk)
+keepout_y=$(sed -n 's/^export KEEPOUT_Y *= *//p' flow/common.mk)
+[ -n "$keepout_x" ] && [ -n "$keepout_y" ] || fail "no KEEPOUT_X or KEEPOUT_Y in flow/common.mk"
+
 for level in $levels; do
   for mode in $modes; do
     need constraints/$level.$mode.sdc
@@ -128,7 +135,8 @@ done
 session() {
   local name=$1 tool=$2 script=$3 status=0
   local log=$logs/$name.log
-  timeout 1800 $tool -no_init -no_splash -threads 1 -exit "$script" > "$log" 2>&1 || status=$?
+  shift 3
+  timeout 1800 $tool -no_init -no_splash -threads 1 -exit "$script" "$@" > "$log" 2>&1 || status=$?
   if [ $status -ne 0 ] || grep -qE '^(\[ERROR|Error|\[WARNING|Warning)' "$log"; then
     tail -n 15 "$log"
     echo "handoff: $name failed (status $status), see $log"
@@ -157,10 +165,18 @@ $PYTHON_EXE scripts/handoff/check_gds.py --top "$out/demod_top.gds" --partition 
 cat "$logs/gds.log"
 progress "GDS copied and checked"
 
-# Netlists, abstracts and parasitics of both levels
+# Netlists, abstracts and parasitics of both levels, and the top's keep-out as its layout holds it
+abstract() {
+  if [ "$1" = demod_top ]; then echo "$logs/demod_top.abstract.lef"; else echo "$out/$1.lef"; fi
+}
+throttle
+session demod_top_keepout "openroad -python" scripts/handoff/keepout.py "$top_results/6_final.odb" \
+  --fraction-x "$keepout_x" --fraction-y "$keepout_y" --out "$logs/demod_top.keepout" &
+started+=($!)
 for level in $levels; do
   throttle
-  HANDOFF_ODB=$(results $level)/6_final.odb HANDOFF_OUT=$out session ${level}_views openroad scripts/handoff/views.tcl &
+  HANDOFF_ODB=$(results $level)/6_final.odb HANDOFF_OUT=$out HANDOFF_LEF=$(abstract $level) \
+    session ${level}_views openroad scripts/handoff/views.tcl &
   started+=($!)
   for corner in $corners; do
     throttle
@@ -169,14 +185,24 @@ for level in $levels; do
     started+=($!)
   done
 done
-collect "netlists, abstracts or parasitics could not be written"
+collect "netlists, abstracts, parasitics or the keep-out could not be written"
 for level in $levels; do
-  need "$out/$level.v" "$out/$level.pg.v" "$out/$level.lef"
+  need "$out/$level.v" "$out/$level.pg.v" "$(abstract $level)"
   for corner in $corners; do
     need "$out/${level}_$corner.spef"
   done
 done
 progress "netlists, abstracts and parasitics written"
+
+# Open the keep-out in the top's abstract, and check the result against the abstract as written and the keep-out
+need "$logs/demod_top.keepout"
+python3 scripts/handoff/open_keepout.py "$logs/demod_top.abstract.lef" "$logs/demod_top.keepout" "$out/demod_top.lef" \
+  > "$logs/demod_top_lef.log" 2>&1 || { cat "$logs/demod_top_lef.log"; fail "the top's abstract could not be written"; }
+$PYTHON_EXE scripts/handoff/check_lef.py --lef "$out/demod_top.lef" --abstract "$logs/demod_top.abstract.lef" \
+  --keepout "$logs/demod_top.keepout" --gds "$out/demod_top.gds" --layer-map "$layer_map" \
+  >> "$logs/demod_top_lef.log" 2>&1 || { cat "$logs/demod_top_lef.log"; fail "the top's abstract failed its check"; }
+cat "$logs/demod_top_lef.log"
+progress "the top's abstract written with the keep-out open"
 
 # Constraints, then timing models, one level after the other, since the top's model reads the partition's
 for level in $levels; do
@@ -244,7 +270,8 @@ u_car3), written from the final layouts. LEVEL is demod_top or carrier_demod, CO
 
 File                   Contents
 LEVEL.gds              final layout; demod_top's holds the four partitions and every SRAM
-LEVEL.lef              abstract, to read after the kit's technology LEF and the approved-cell LEF
+LEVEL.lef              abstract, to read after the kit's technology LEF and the approved-cell LEF; demod_top's
+                       leaves the fuse bank's keep-out open (see below)
 LEVEL_CORNER.lib       timing model of the functional mode, with the port arcs at that corner alone
 LEVEL.v                netlist without supply pins, matching the SPEF (the fill is left out)
 LEVEL.pg.v             netlist with supply pins (the fill is left out)
@@ -265,6 +292,12 @@ carrier_demod_CORNER.lib, then demod_top.v, demod_top_CORNER.spef and an SDC of 
 count from the clock arrival at a named register clock pin. The arcs of demod_top_CORNER.lib count from the
 block's clock pin instead. To apply a budget to the model, count it from the clock at the block's clock pin, adding
 the reference pin's arrival at that corner (reference_pins.txt) to an input delay and taking it from an output delay.
+
+demod_top.lef obstructs the whole block on every layer it occupies (Metal1 to TopMetal2) except the fuse bank's
+keep-out, the north-east corner of 15% of the width by 20% of the height. There the abstract leaves the placement
+outline (an OVERLAP obstruction) and Metal2 to TopMetal1 open, and obstructs only the block's own shapes that reach
+into the corner: its TopMetal2 supply straps, and on Metal1 the supply rails of the cell row below the corner, which
+reach 0.22 um across its south edge. The block holds no cell, wire or via in the corner below TopMetal2.
 EOF
 
 # Contents and digests

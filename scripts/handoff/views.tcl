@@ -22,5 +22,5 @@ write_verilog -include_pwr_gnd -remove_cells $fill $out/$design.pg.v
 puts "handoff $design: wrote $design.pg.v"
 
 # Write the abstract
-write_abstract_lef -bloat_occupied_layers $out/$design.lef
-puts "handoff $design: wrote $design.lef"
+write_abstract_lef -bloat_occupied_layers $::env(HANDOFF_LEF)
+puts "handoff $design: wrote [file tail $::env(HANDOFF_LEF)]"
