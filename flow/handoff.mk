@@ -54,6 +54,14 @@ integrator-check-test: views
 	     --out $(INTEGRATOR_CHECK_TEST)/endpoint.out > $(INTEGRATOR_CHECK_TEST)/endpoint.log 2>&1; then \
 	  echo "FAIL: the integrator check passed unconstrained outputs"; exit 1; fi
 	grep "unconstrained endpoint" $(INTEGRATOR_CHECK_TEST)/endpoint.log
+	@echo "integrator-check-test: the abstract as write_abstract_lef wrote it, with the keep-out closed (must fail)"
+	$(call integrator_test_copy,$(INTEGRATOR_CHECK_TEST)/closed,demod_top.lef)
+	cp $(HANDOFF_OUT)/logs/demod_top.abstract.lef $(INTEGRATOR_CHECK_TEST)/closed/demod_top.lef
+	! cmp -s $(HANDOFF_OUT)/demod_top.lef $(INTEGRATOR_CHECK_TEST)/closed/demod_top.lef
+	@if bash scripts/integrator_check.sh --handoff $(INTEGRATOR_CHECK_TEST)/closed --parts floorplan \
+	     --out $(INTEGRATOR_CHECK_TEST)/closed.out > $(INTEGRATOR_CHECK_TEST)/closed.log 2>&1; then \
+	  echo "FAIL: the integrator check passed an abstract that closes the keep-out"; exit 1; fi
+	grep "keepout_probe overlaps demod_top's obstructions" $(INTEGRATOR_CHECK_TEST)/closed.log
 	@echo "integrator-check-test: PASS"
 
 # Expect the hand-off's own checks to fail on broken inputs: a reference pin that is no register clock pin, the two

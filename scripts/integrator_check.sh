@@ -79,11 +79,15 @@ done
 tech_lef=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 macros="RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist"
-need "$tech_lef" "$views/sg13g2_stdcell.lef" "$handoff/demod_top.v" "$handoff/demod_top.lef" \
+need flow/common.mk "$tech_lef" "$views/sg13g2_stdcell.lef" "$handoff/demod_top.v" "$handoff/demod_top.lef" \
   "$handoff/demod_top.func.sdc" "$handoff/reference_pins.txt"
 for corner in slow typ fast; do
   need "$handoff/demod_top_$corner.lib" "$views/sg13g2_stdcell_$(full_corner $corner).lib"
 done
+# Fuse-bank keep-out in the block's north-east corner, as fractions of its outline where it begins
+keepout_x=$(sed -n 's/^export KEEPOUT_X *= *//p' flow/common.mk)
+keepout_y=$(sed -n 's/^export KEEPOUT_Y *= *//p' flow/common.mk)
+[ -n "$keepout_x" ] && [ -n "$keepout_y" ] || fail "no KEEPOUT_X or KEEPOUT_Y in flow/common.mk"
 for part in $parts; do
   case $part in
     floorplan|liberty|compare) ;;
@@ -140,11 +144,12 @@ launch() {
   names+=("$1")
 }
 
-# Abstract in a test floorplan
+# Abstract in a test floorplan, with a cell and its routes in the keep-out
 if [[ " $parts " == *" floorplan "* ]]; then
   throttle
   INTEGRATOR_TECH_LEF=$tech_lef INTEGRATOR_CELL_LEF=$views/sg13g2_stdcell.lef INTEGRATOR_BLOCK_LEF=$handoff/demod_top.lef \
     INTEGRATOR_BLOCK_LIBERTY=$handoff/demod_top_typ.lib INTEGRATOR_WRAPPER=$out/demod_wrapper.v \
+    INTEGRATOR_KEEPOUT_X=$keepout_x INTEGRATOR_KEEPOUT_Y=$keepout_y \
     session floorplan openroad scripts/integrator_floorplan.tcl &
   launch floorplan
 fi

@@ -66,6 +66,76 @@ check "demod_top ([format %.2f $width] x [format %.2f $height] um) placed in a d
 # Route every pin of the block to a pin of the die
 place_pins -hor_layers Metal3 -ver_layers Metal2
 set_routing_layers -signal Metal2-Metal5
+
+# Place a cell at the centre of the fuse bank's keep-out, in the row that holds the centre. The keep-out is the
+# block's north-east corner, by the fractions of its width and height where it begins.
+set keepout_x [expr {$margin + $::env(INTEGRATOR_KEEPOUT_X) * $width}]
+set keepout_y [expr {$margin + $::env(INTEGRATOR_KEEPOUT_Y) * $height}]
+set keepout_top_x [expr {$margin + $width}]
+set keepout_top_y [expr {$margin + $height}]
+set centre_x [ord::microns_to_dbu [expr {($keepout_x + $keepout_top_x) / 2}]]
+set centre_y [ord::microns_to_dbu [expr {($keepout_y + $keepout_top_y) / 2}]]
+set row {}
+foreach candidate [$block getRows] {
+  set row_box [$candidate getBBox]
+  if {[$row_box yMin] <= $centre_y && $centre_y < [$row_box yMax]} {
+    set row $candidate
+    break
+  }
+}
+if {$row eq {}} {
+  utl::error FLW 990 "no row holds the keep-out's centre"
+}
+set site_width [[$row getSite] getWidth]
+set probe_x [expr {[$row_box xMin] + ($centre_x - [$row_box xMin]) / $site_width * $site_width}]
+set probe [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] keepout_probe]
+$probe setOrient [$row getOrient]
+$probe setLocation $probe_x [$row_box yMin]
+$probe setPlacementStatus PLACED
+check [format "keep-out (%.2f, %.2f) to (%.2f, %.2f) um, keepout_probe placed at (%.2f, %.2f)" \
+  $keepout_x $keepout_y $keepout_top_x $keepout_top_y [ord::dbu_to_microns $probe_x] [ord::dbu_to_microns [$row_box yMin]]]
+
+# Check the cell against the block's obstructions on every layer, in the block's coordinates since it sits in R0
+set origin [[$block findInst u_demod] getLocation]
+set probe_box [$probe getBBox]
+set probe_x0 [expr {[$probe_box xMin] - [lindex $origin 0]}]
+set probe_y0 [expr {[$probe_box yMin] - [lindex $origin 1]}]
+set probe_x1 [expr {[$probe_box xMax] - [lindex $origin 0]}]
+set probe_y1 [expr {[$probe_box yMax] - [lindex $origin 1]}]
+set blocked {}
+foreach obstruction [$master getObstructions] {
+  if {[$obstruction xMin] < $probe_x1 && $probe_x0 < [$obstruction xMax] &&
+      [$obstruction yMin] < $probe_y1 && $probe_y0 < [$obstruction yMax]} {
+    lappend blocked [[$obstruction getTechLayer] getName]
+  }
+}
+if {[llength $blocked]} {
+  utl::error FLW 985 "keepout_probe overlaps demod_top's obstructions on [join [lsort -unique $blocked] {, }]"
+}
+check "keepout_probe overlaps none of demod_top's [llength [$master getObstructions]] obstructions"
+
+# Legalize the cell where it stands. check_placement can't judge it, because its padding check takes the block's
+# bounding box and ignores the OVERLAP outline, so detailed_placement must leave the cell in place instead.
+detailed_placement
+set moved [expr {abs([lindex [$probe getLocation] 0] - $probe_x) + abs([lindex [$probe getLocation] 1] - [$row_box yMin])}]
+if {$moved} {
+  utl::error FLW 986 [format "detailed_placement moved keepout_probe by %.2f um, out of the keep-out" [ord::dbu_to_microns $moved]]
+}
+check "detailed_placement leaves keepout_probe in the keep-out"
+
+# Connect the cell to new die pins east and north of the keep-out, so that both its routes enter the keep-out from
+# outside the block
+set probe_nets {}
+foreach {name term direction layer x y size} [list \
+    keepout_in A INPUT Metal3 $die_width [expr {($keepout_y + $keepout_top_y) / 2}] {0.72 0.2} \
+    keepout_out X OUTPUT Metal2 [expr {($keepout_x + $keepout_top_x) / 2}] $die_height {0.2 0.72}] {
+  set net [odb::dbNet_create $block $name]
+  [odb::dbBTerm_create $net $name] setIoType $direction
+  [$probe findITerm $term] connect $net
+  place_pin -pin_name $name -layer $layer -location "$x $y" -pin_size $size -force_to_die_boundary
+  lappend probe_nets $net
+}
+
 global_route -critical_nets_percentage 0
 set nets 0
 set unrouted {}
@@ -78,5 +148,74 @@ foreach net [$block getNets] {
 if {[llength $unrouted]} {
   utl::error FLW 984 "[llength $unrouted] of $nets nets have no global route, such as [lrange $unrouted 0 4]"
 }
-check "$nets nets routed from the die's pins to the block's"
+check "$nets nets routed globally from the die's pins to the block's and to keepout_probe"
+
+# Route every net in detail against the block's obstructions. The kit's LEF58 enclosure rules without a cut class
+# draw one warning per cut layer, which says nothing of the views.
+suppress_message DRT 349
+detailed_route -verbose 0
+set violations [detailed_route_num_drvs]
+if {$violations} {
+  utl::error FLW 987 "detailed routing left $violations violations"
+}
+check "$nets nets routed in detail on Metal2 to Metal5 without violations"
+
+# Follow each of the cell's routes from the die pin to the cell's pin, and measure it inside the keep-out on Metal2 to
+# Metal5
+proc touches {box x0 y0 x1 y1} {
+  expr {[$box xMin] <= $x1 && $x0 <= [$box xMax] && [$box yMin] <= $y1 && $y0 <= [$box yMax]}
+}
+set keepout_x0 [ord::microns_to_dbu $keepout_x]
+set keepout_y0 [ord::microns_to_dbu $keepout_y]
+set keepout_x1 [ord::microns_to_dbu $keepout_top_x]
+set keepout_y1 [ord::microns_to_dbu $keepout_top_y]
+foreach net $probe_nets {
+  set name [$net getName]
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    utl::error FLW 988 "$name has no detailed route"
+  }
+  set die_pin [[$block findBTerm $name] getBBox]
+  set cell_pin [[lindex [$net getITerms] 0] getBBox]
+  set reached {}
+  set inside 0
+  set layers {}
+  set paths [odb::dbWirePathItr]
+  $paths begin $wire
+  set path [odb::dbWirePath]
+  set step [odb::dbWirePathShape]
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $step]} {
+      set shape [odb::dbWirePathShape_shape_get $step]
+      set x0 [$shape xMin]
+      set y0 [$shape yMin]
+      set x1 [$shape xMax]
+      set y1 [$shape yMax]
+      if {[touches $die_pin $x0 $y0 $x1 $y1]} {
+        lappend reached die
+      }
+      if {[touches $cell_pin $x0 $y0 $x1 $y1]} {
+        lappend reached cell
+      }
+      if {[$shape isVia]} {
+        continue
+      }
+      set dx [expr {min($x1, $keepout_x1) - max($x0, $keepout_x0)}]
+      set dy [expr {min($y1, $keepout_y1) - max($y0, $keepout_y0)}]
+      set layer [[$shape getTechLayer] getName]
+      if {$dx > 0 && $dy > 0 && $layer in {Metal2 Metal3 Metal4 Metal5}} {
+        set inside [expr {$inside + max($dx, $dy)}]
+        lappend layers $layer
+      }
+    }
+  }
+  if {"die" ni $reached || "cell" ni $reached} {
+    utl::error FLW 988 "the route of $name does not reach from its die pin to keepout_probe"
+  }
+  if {$inside == 0} {
+    utl::error FLW 989 "the route of $name runs nowhere inside the keep-out on Metal2 to Metal5"
+  }
+  check [format "%s routed from its die pin to keepout_probe, %.2f um inside the keep-out on %s" \
+    $name [ord::dbu_to_microns $inside] [join [lsort -unique $layers] {, }]]
+}
 check PASS
