@@ -304,7 +304,7 @@ module carrier_demod_tb;
     if (returning)
       word_returned = sb_rd_data;
 
-    if (!word_check_valid[slot])
+    if (!word_check_valid[slot] || word_check_index[slot] < 0)
       return;
     word = word_check_index[slot];
     index = word_check_slot[slot];
@@ -473,6 +473,15 @@ module carrier_demod_tb;
       word_check_reset[slot] = reset_count;
       if (word == SLOT_WORDS - 1)
         void'(read_jobs.pop_front());
+    end else if (compare_slots) begin
+      // Read the SRAM being written in each cycle of a case that has no slot read. The word is unspecified, and
+      // the slots read later must match the model all the same.
+      sb_rd_en = 1'b1;
+      sb_rd_addr = {sram_next, 9'($urandom)};
+      word_check_valid[slot] = 1'b1;
+      word_check_slot[slot] = -1;
+      word_check_index[slot] = -1;
+      word_check_reset[slot] = reset_count;
     end
   endtask
 
