@@ -54,16 +54,16 @@ Slot strobes
 the 32,768-chip short-PN period. The strobe passes two registers on its way to the partition, so the partition
 numbers chips from the first sample that arrives three or more cycles after the first cycle of the strobe.
 
-=================================== ============================================================================
-Case                                Outcome
-=================================== ============================================================================
-before the first PN-period strobe   the partition does not combine and announces no slot
-strobe on time (after chip 2047)    new slot, no count
-strobe early (before chip 2047)     the unfinished slot is discarded, ``STROBE_EARLY`` counts one, new slot
-strobe late or missing              a new slot starts after chip 2047 anyway, ``STROBE_MISSING`` counts one
-two strobes before the first is     the later one is used
+=================================== ========================================================================== ===================
+Case                                Outcome                                                                    Run
+=================================== ========================================================================== ===================
+before the first PN-period strobe   the partition does not combine and announces no slot                       ``+case=pn_period``
+strobe on time (after chip 2047)    new slot, no count                                                         ``+case=basic``
+strobe early (before chip 2047)     the unfinished slot is discarded, ``STROBE_EARLY`` counts one, new slot    ``+case=strobes``
+strobe late or missing              a new slot starts after chip 2047 anyway, ``STROBE_MISSING`` counts one    ``+case=strobes``
+two strobes before the first is     the later one is used                                                      ``+case=strobes``
 reached
-=================================== ============================================================================
+=================================== ========================================================================== ===================
 
 Decoder stream
 --------------
@@ -99,31 +99,39 @@ Bits     Field
 [31]     aborted: the packet was dropped after its header
 ======== ==================================================
 
-When the decoder holds ``dec_ready`` low, the FIFO fills to 1,023 data-class words and decover credits stop. The
-FIFO's last place is kept for a status word, so a packet can always be closed. When a carrier's next slot is announced
-before its packet is complete, the packet is closed with an aborted status word, or not started at all, and
-``DROP_COUNT`` of the carrier counts one.
+The FIFO holds 1,024 words. A header or data word is written only while two places are free, and a decover vector
+is granted only while its eight words and the status word still fit. When the decoder holds ``dec_ready`` low, the
+open packet therefore stops with 1,016 to 1,023 words in the FIFO, and a place is kept for its status word, so a
+packet can always be closed. When a carrier's next slot is announced before the last vector of its packet has been
+decovered, the packet is closed with an aborted status word, or not started at all, and ``DROP_COUNT`` of the carrier
+counts one.
 
 AHB-Lite register port
 ----------------------
 
 The slave serves word transfers (``ahb_hsize`` 3'b010) with ``ahb_htrans`` NONSEQ or SEQ while ``ahb_hsel`` and
-``ahb_hready`` are high. A register access crosses into ``clk_demod`` by a four-phase request and acknowledge
-handshake, and ``ahb_hreadyout`` is low in the data phase until it returns (typically 10 to 14 ``clk_fab`` cycles).
-Address and write data are held in registers that reset does not clear and that load only at a new request.
+``ahb_hready`` are high. ``IRQ_STATUS`` and ``IRQ_ENABLE`` are served in ``clk_fab`` with no wait state. Every other
+register access crosses into ``clk_demod`` by a four-phase request and acknowledge handshake, and ``ahb_hreadyout`` is
+low in the data phase until it returns, typically for 6 or 7 ``clk_fab`` cycles at a top register and 8 or 9 at a
+partition register. Address and write data are held in registers that reset does not clear and that load only at a
+new request.
 
-================================================ =================================================================
-Case                                             Outcome
-================================================ =================================================================
-transfer with ``ahb_hsize`` other than word      two-cycle ERROR response, nothing written
-any transfer while the demod domain is in reset  two-cycle ERROR response at once
-demod reset asserts while an access is pending   the request is dropped and the data phase ends with ERROR
-``rst_fab_n`` asserts while an access is pending the access either completes in the demod domain with its own
-                                                 address and data, or is dropped; it never writes other data
-first transfer in the cycle after ``rst_fab_n``  served normally, ``ahb_hreadyout`` is high in reset
-unmapped address                                 OKAY, reads return 0, writes are ignored
-IDLE or BUSY transfer                            OKAY with no wait state
-================================================ =================================================================
+================================================ =========================================================== =====================
+Case                                             Outcome                                                     Run
+================================================ =========================================================== =====================
+transfer with ``ahb_hsize`` other than word      two-cycle ERROR response, nothing written                   ``+test=ahb_map``
+any transfer while the demod domain is in reset  two-cycle ERROR response at once, also in the first         ``+test=ahb_reset``,
+                                                 ``clk_fab`` cycle after ``rst_demod_n`` rises               ``+test=stall``
+demod reset asserts while an access is pending   the request is dropped and the data phase ends with ERROR   ``+test=ahb_reset``,
+                                                                                                             ``+test=stall``
+``rst_fab_n`` asserts while an access is pending the access either completes in the demod domain with its    ``+test=ahb_reset``,
+                                                 own address and data, or is dropped; it never writes other  ``+test=workload``
+                                                 data
+first transfer in the cycle after ``rst_fab_n``  served normally, ``ahb_hreadyout`` is high in reset         ``+test=ahb_reset``,
+                                                                                                             ``+test=workload``
+unmapped address                                 OKAY, reads return 0, writes are ignored                    ``+test=ahb_map``
+IDLE or BUSY transfer                            OKAY with no wait state                                     ``+test=ahb_map``
+================================================ =========================================================== =====================
 
 Each side of the handshake ignores the other side's level until it has seen it low once after its own reset, so a
 request or acknowledge left over from before a reset never completes a new access.
@@ -131,11 +139,13 @@ request or acknowledge left over from before a reset never completes a new acces
 Interrupts
 ----------
 
-Events of the demod domain reach ``IRQ_STATUS`` through toggle synchronizers. For three ``clk_fab`` cycles after
-``rst_fab_n`` is released (the two synchronizer stages and the history register), and while the demod domain is in
-reset, a toggle is copied without setting a status bit. Events of one kind closer than four ``clk_demod`` cycles
-apart set the status bit once.
-``ahb_irq`` is high while ``IRQ_STATUS & IRQ_ENABLE`` is nonzero.
+Events of the demod domain reach ``IRQ_STATUS`` through toggle synchronizers. An event toggles its synchronizer at
+once unless one of its kind has toggled in the three ``clk_demod`` cycles before. It then waits, together with any
+other of its kind, until four cycles after that toggle. Events of one kind are therefore flagged at least four
+``clk_demod`` cycles apart, and events that waited together are flagged once. For three ``clk_fab`` cycles after
+``rst_fab_n`` is released (the two synchronizer stages and the history register), and whenever the slave answers
+ERROR because of the demod reset, a toggle is copied without setting a status bit. ``ahb_irq`` is high while
+``IRQ_STATUS & IRQ_ENABLE`` is nonzero.
 
 Top registers
 -------------
@@ -150,9 +160,9 @@ Address        Name                Type Reset Function
 0x004          ``CTRL``            RW   0     [0] ``RUN``: test hypotheses on announced slots
 0x008          ``IRQ_STATUS``      W1C  0     [3:0] partition event of carrier C, [7:4] detection, [11:8] drop
 0x00C          ``IRQ_ENABLE``      RW   0     mask of ``IRQ_STATUS``
-0x010          ``FIFO_LEVEL``      RO   0     [10:0] words held in the elastic FIFO
+0x010          ``FIFO_LEVEL``      RO   0     [10:0] words written to the elastic FIFO and not yet taken, ``dec_data`` included
 0x014          ``PERF_CYCLES``     RW   0     write N starts a window of N ``clk_demod`` cycles; reads the cycles left
-0x018          ``PERF_COUNT``      RO   0     transforms of both banks in the last window (counted while it runs)
+0x018          ``PERF_COUNT``      RO   0     transforms of both banks since the window started (counted while it runs)
 0x020 + 4C     ``DET_COUNT``       RO   0     [15:0] detections of carrier C
 0x030 + 4C     ``DROP_COUNT``      RO   0     [15:0] dropped decovers of carrier C
 0x040 + 4N     ``THRESH``          RW   0     [27:0] detection threshold for ``LEN`` = N (N = 0 to 4)
@@ -162,8 +172,8 @@ Address        Name                Type Reset Function
 0x800 + 0x100C ``CAR``             -    -     carrier C partition registers, word R at 0x800 + 0x100C + 4R
 ============== =================== ==== ===== ======================================================================
 
-A ``HYP`` entry with ``LEN`` above 4 is never tested. Registers of the hypothesis table that change while a slot is
-under test take effect from the next entry that the scheduler chooses.
+A ``HYP`` entry with ``LEN`` above 4 is never tested. ``RUN`` is read when a carrier takes a slot, and a slot taken
+while it is clear is released without tests.
 
 Partition ports
 ---------------
@@ -196,10 +206,12 @@ Every partition port is registered inside the partition except ``clk_demod``, ``
 and the read path: ``sb_rd_en`` and ``sb_rd_addr`` drive the SRAM directly and ``sb_rd_data`` comes from the flops that
 capture the SRAM outputs. A read presented in cycle ``t`` (that is, sampled at edge ``t + 1``) returns its word after
 edge ``t + 2``. ``sb_rd_data`` is 0 from reset until the first read returns and changes only when a read returns.
-Reading the SRAM that is being written returns an unspecified word, and the write is not disturbed.
 
 A ``cfg_req`` while a previous access is still in its two cycles is served as well, so the top may issue one access a
-cycle. Configuration writes take effect in the cycle after ``cfg_ack``.
+cycle. A write takes effect in the cycle of its ``cfg_ack``.
+
+A release presented in cycle ``t`` frees the earliest announced SRAM among those owned in cycle ``t + 1``, which
+include a slot whose ``sb_slot_ready`` pulse is in that cycle.
 
 Partition registers
 -------------------
@@ -228,17 +240,80 @@ Counters wrap at 65,536. A ``FINGER`` write sets the enable and the delay; a del
 range. A read returns the delay as the tracking loop has moved it. Registers of fingers at or above ``FINGERS`` read 0
 and ignore writes. The reset of ``FINGER`` is delay 1, disabled.
 
+Requests that meet
+------------------
+
+Where two requests meet on one register or resource in the same cycle, or one arrives while the other is in
+progress, the outcome is as follows. The runs are described in the Acerola-DEMOD verification description, sections
+Top bench runs and Partition bench runs. A case without a run is specified but not shown by any run yet.
+
+============================================ ============================================================ ===========================
+Top                                          Outcome                                                      Run
+============================================ ============================================================ ===========================
+W1C write to ``IRQ_STATUS`` in the cycle in  the bit is set, the event wins                               ``+test=irq_reset``
+which an event of that bit is flagged
+``PERF_CYCLES`` written while its window     the window restarts at the written value and ``PERF_COUNT``  ``+test=ahb_map``,
+counts down                                  from 0                                                       ``+test=workload``
+FIFO write and delivery in one cycle         both take place, ``FIFO_LEVEL`` stays the same, order is     ``+test=workload``,
+                                             kept                                                         ``+test=stall``
+write into an empty FIFO, or in the cycle    the word is counted in ``FIFO_LEVEL`` from the write until   ``+test=workload``,
+in which its last word is taken              the decoder takes it, and follows in order                   ``+test=stall``
+decoder stalled until the FIFO is nearly     decover credits stop as described in Decoder stream, and     ``+test=stall``
+full                                         the open packet's status word still finds its place
+FIFO full (1,024 words)                      no word is written until the decoder takes one, and the      none
+                                             freed place is written no earlier than two cycles later
+``RUN`` cleared while a slot is under test   the tests of that slot go on                                 ``+test=workload``
+``HYP`` entry written while a slot is under  takes effect from the next entry that the scheduler chooses;  ``+test=workload`` (an
+test                                         an entry already chosen keeps the values it was chosen       entry already compared)
+                                             with, and an entry compared in the slot is not tested again
+``THRESH`` written while a slot is under     applies from the next compare, to entries in flight as well  none
+test
+carrier's next slot announced before the     the packet is closed with an aborted status word, or not     ``+test=stall``
+last vector of its packet is decovered       started; ``DROP_COUNT`` counts one
+carrier's next slot announced in the cycle   the packet completes                                         none
+in which its last vector is decovered
+============================================ ============================================================ ===========================
+
+============================================ ============================================================ ===========================
+Partition                                    Outcome                                                      Run
+============================================ ============================================================ ===========================
+release taken in the cycle in which a slot   both take effect: the earliest announced SRAM is freed and   ``+case=basic``,
+is announced (``sb_release`` two cycles      the new slot's SRAM is owned                                 ``+case=limits``,
+before the ``sb_slot_ready`` pulse)                                                                       ``+case=pn_period``,
+                                                                                                          ``+case=basic ...
+                                                                                                          workload``
+release with no SRAM owned                   ignored                                                      ``+test=reset``
+release still missing when the third word    ``LATE_RELEASES`` counts one and writing goes on into the    ``+case=late``
+of a slot is due into its SRAM               owned SRAM, held words first
+read of the SRAM that is being written       the read returns an unspecified word and the write is not    every ``+case`` run
+                                             disturbed
+``FINGER`` write in the cycle of a tracking  the written delay is kept                                    ``+test=reset``
+step of that finger
+``FINGER`` write earlier in the pass in      the step moves the written delay by one                      ``+test=reset``
+which the finger steps
+register written during a pass               takes effect from the next pass; ``ENABLE`` decides at       ``+case=enable``,
+                                             chip 0 whether a slot is written                             ``+case=shifts``
+read in the cycle after a write of the same  returns the written value                                    ``+test=reset``
+register
+sample arriving while the previous one       the waiting sample is lost and ``SMP_OVERRUNS`` counts one   ``+test=overrun``
+still waits
+error counters counting in one cycle         one ``stat_event`` pulse                                     none
+counter counting in the cycle in which       the counter is cleared                                       ``+test=reset``
+``rst_n`` asserts
+============================================ ============================================================ ===========================
+
 Resets
 ------
 
-================================= ===============================================================================
-Event                             Outcome
-================================= ===============================================================================
-``rst_demod_n`` alone             demod domain and partitions reset, FIFO emptied, ``dec_valid`` low; the AHB slave
-                                  answers ERROR until the demod reset has been released and seen in ``clk_fab``;
-                                  interrupt status is kept and no event is flagged
-``rst_fab_n`` alone               fabric domain reset (``IRQ_STATUS``, ``IRQ_ENABLE``, ``ahb_irq`` low,
-                                  ``ahb_hreadyout`` high); demod processing goes on; no event is flagged for three
-                                  ``clk_fab`` cycles after the release
-both                              full reset
-================================= ===============================================================================
+================================= =============================================================================== ============================
+Event                             Outcome                                                                         Run
+================================= =============================================================================== ============================
+``rst_demod_n`` alone             demod domain and partitions reset, FIFO emptied, ``dec_valid`` low; the AHB     ``+test=stall``,
+                                  slave answers ERROR until the demod reset has been released and seen in         ``+test=ahb_reset``,
+                                  ``clk_fab``; interrupt status is kept and no event is flagged                   ``+test=irq_reset``
+``rst_fab_n`` alone               fabric domain reset (``IRQ_STATUS``, ``IRQ_ENABLE``, ``ahb_irq`` low,           ``+test=workload``,
+                                  ``ahb_hreadyout`` high); demod processing goes on; events in the reset and      ``+test=ahb_reset``,
+                                  in the three ``clk_fab`` cycles after the release are not flagged               ``+test=irq_reset``
+both                              full reset                                                                      every top run
+``rst_n`` of a partition          every partition register and output at its reset value                          ``+test=reset``
+================================= =============================================================================== ============================
