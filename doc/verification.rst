@@ -12,20 +12,40 @@ Partition bench runs
 ============================ ====================================================================================
 Run                          What it shows
 ============================ ====================================================================================
-``+case=basic``              two slots bit-exact against the model, six fingers on and beside the paths, tracking
+``+case=basic``              two slots bit-exact against the model, six fingers on and beside the paths, tracking,
+                             the first slot's release taken in the cycle in which the second slot is announced
 ``+case=limits``             fingers at delays 1 and 506 with tracking pushed against both limits (DR-5), writes
-                             to fingers at or above ``FINGERS`` ignored
+                             to fingers at or above ``FINGERS`` ignored, the release timed as in ``basic``
 ``+case=strobes``            early, missing and replaced strobes with their counters
 ``+case=release``            a slot completing while the previous one is still read (DR-6)
 ``+case=late``               a late release, counted
-``+case=pn_period``          the first PN-period strobe two slots after reset (R-1)
+``+case=pn_period``          the first PN-period strobe two slots after reset (R-1), the release timed as in
+                             ``basic``
 ``+case=enable``             ``ENABLE`` and fingers switched in mid-slot and inside pilot bursts
 ``+case=chan``               channel estimates saturated both ways, ``EL_THRESH`` 0
 ``+case=shifts``             ``COMB_SHIFT`` 0 to 31 and a finger leaving inside a pilot burst
 ``+test=overrun``            back-to-back samples, ``SMP_OVERRUNS`` and recovery
-``+test=reset``              reset in mid-traffic, every output in reset, an access in the first cycle after it
-``+case=basic ... workload`` ``basic`` at the nominal 48-cycle interval, ``FIGURE sample_overruns``
+``+test=reset``              a ``FINGER`` write in the cycle of its finger's tracking step, and a write earlier in
+                             the pass of another; reset in mid-traffic, every output in reset, an access in each
+                             of the first four cycles from the one in which ``rst_n`` rises
+``+case=basic ... workload`` ``basic`` at the nominal 48-cycle interval, ``FIGURE sample_overruns``, the release
+                             timed as in ``basic``
 ============================ ====================================================================================
+
+A case that releases each slot at once, on a stream whose strobes are one slot apart and with no mid-run write, has
+its slots announced exactly one slot of samples apart. The bench then presents each release but the last two cycles
+before the next slot's ``sb_slot_ready`` pulse, so that the partition takes it in the cycle in which it announces
+that slot, and fails if the pulse comes in any other cycle. The ``STATUS`` reads that follow every change of
+ownership show both the release and the new slot. In every ``+case`` run, each cycle without a slot read reads the
+SRAM being written at a random address. Between 512 and 1,855 of these reads meet a write in one run, and every slot
+read later must still match the model.
+
+In ``+test=reset`` fingers 4 and 5 share a delay, so they track alike. The bench reads ``FINGER`` 4 in every cycle
+around the first pilot update to find the cycle of its step, and half a slot later writes it in the cycle of the
+next step (the written delay must stay) and writes finger 5 twenty cycles before its step (the step must move the
+written delay). The reset asserts in a cycle in which ``stat_event`` is high, with samples streaming through a burst,
+register and slot-buffer reads in flight and the first slot held. From the cycle in which ``rst_n`` rises the bench
+reads ``CTRL``, releases with no SRAM owned, writes ``EL_THRESH`` and reads it back in the next cycle.
 
 Top bench runs
 --------------
@@ -34,14 +54,40 @@ Top bench runs
 Run                                 What it shows
 =================================== ==================================================================================
 ``+test=workload``                  four carriers at 1.2288 Mcps, every packet and register against the model,
-                                    ``FIGURE wht_per_kcycle`` and ``FIGURE sample_overruns``
+                                    ``FIGURE wht_per_kcycle`` and ``FIGURE sample_overruns``, ``rst_fab_n`` alone in
+                                    mid-traffic, ``PERF_CYCLES`` written while transforms are counted, ``RUN`` and a
+                                    compared ``HYP`` entry changed with every slot under test
 ``+test=stall +toggle_after_stall`` the decoder stalled across slot announcements with drops, then ``dec_ready``
-                                    toggling at even occupancy and at full (DR-1, DR-3, DR-6, R-2), packet order
-``+test=ahb_reset``                 each reset alone in mid-access and mid-traffic, short pulses, the first access
-                                    after each reset, a write in flight at ``rst_fab_n`` (DR-7, R-3, R-4)
-``+test=irq_reset``                 odd event counts and each domain reset alone (DR-8)
-``+test=ahb_map``                   reset values, widths, read-only and unmapped registers, sizes, IDLE and BUSY
+                                    toggling at even occupancy and near full (DR-1, DR-3, DR-6, R-2), packet order,
+                                    the FIFO's level in the stall, ``rst_demod_n`` alone in mid-delivery
+``+test=ahb_reset``                 each reset alone during a pending access and in AHB traffic, short pulses, the
+                                    first access after each reset, a write in flight at ``rst_fab_n`` (DR-7, R-3, R-4)
+``+test=irq_reset``                 ``IRQ_STATUS`` cleared in every cycle as events arrive, odd event counts and each
+                                    domain reset alone (DR-8)
+``+test=ahb_map``                   reset values, widths, read-only and unmapped registers, sizes, IDLE and BUSY,
+                                    ``PERF_CYCLES`` written into a running window
 =================================== ==================================================================================
+
+The workload run resets the fabric domain alone halfway through its performance window, while every carrier tests
+hypotheses and a partition read is pending, shows NONSEQ writes of random data to the thresholds during the reset,
+and reads ``PERF_CYCLES`` in the first cycle after the release. The window, every packet and every end register must
+still match the model. After the window it writes ``PERF_CYCLES`` again while transforms are counted (``PERF_COUNT``
+must start from 0), then clears ``RUN`` and disables entry 0, which every carrier has compared. Both go back to the
+case's values before the end checks, which must hold unchanged.
+
+The stall run reads ``FIFO_LEVEL`` every 4,096 cycles of the stall, and the level must reach at least 1,016 (it
+reaches 1,019) and never exceed 1,024. The decoder is then held after the next-to-last packet, so that the last one
+waits whole in the FIFO, and ``FIFO_LEVEL`` must equal its length. With the streams resumed and a partition read
+pending, ``rst_demod_n`` asserts alone once half of that packet has been delivered. ``dec_valid`` must drop, the
+words received must begin the expected packet, and the first access, in the first ``clk_fab`` cycle after the
+release, must end in ERROR at once. Once the slave serves again, ``CTRL``, ``THRESH``, ``HYP`` entry 0, the counters,
+``ENERGY`` and the partitions' ``CTRL``, ``STATUS`` and ``SLOTS_DONE`` read their reset values, ``IRQ_STATUS`` and
+``IRQ_ENABLE`` are unchanged and no decoder word arrives.
+
+``irq_reset`` clears ``IRQ_STATUS[3]`` in each of 64 ``clk_fab`` cycles while carrier 3, with every finger on, loses
+samples in a burst of 16 back to back. Every flag then meets a clear, and ``ahb_irq`` must be high in single cycles
+only, at least once and at most once for each lost sample. ``ahb_reset`` and ``irq_reset`` reset each domain alone
+with AHB traffic but with no sample stream or decoder traffic.
 
 The 12-cycle bound and the one-cycle compare and choice are assertions in the RTL (``demod_top`` and
 ``hyp_scheduler``), checked in every top run, as is ``a_early_select`` in each bank (the registered input select equals ``take_b`` in
@@ -104,6 +150,10 @@ Known weaknesses
 - The top's runs take 25 to 29 s on a quiet machine and up to 43 s on a loaded one, near the 40 s budget.
 - The overrun and reset runs check counters, outputs and recovery, not slot contents, since the model has no
   cycle-level view of lost samples.
+- The stall run's last packet is compared with the model only up to the demod reset that cuts it (261 of 514 words).
+- No run fills the FIFO to 1,024 words, writes ``THRESH`` while a slot is under test, writes a ``HYP`` entry between
+  its choice and its compare, announces a slot in the cycle of a packet's last decover vector, takes a slot while
+  ``RUN`` is clear, or makes two partition error counters count in one cycle.
 - The model predicts drops in a stall from timing estimates that each case keeps at least 2,000 cycles away from a
   deciding event.
 - The scan-shift simulation uses cell models read from the typical Liberty and hand-written clock-gate models, and by
