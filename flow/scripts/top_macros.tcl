@@ -68,3 +68,8 @@ foreach layer [[ord::get_db_tech] getLayers] {
   }
 }
 utl::info FLW 932 [format "Keep-out from (%.2f, %.2f)" [ord::dbu_to_microns $keepout_x] [ord::dbu_to_microns $keepout_y]]
+
+# Keep the row below the keep-out empty too. A cell's supply rails and wells reach 0.22 um past its row's edge, and
+# from the row under the keep-out they entered it (hand-off abstract of run top-eco-1).
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+odb::dbBlockage_create $block $keepout_x [expr {$keepout_y - $row_height}] [$die xMax] $keepout_y
