@@ -339,26 +339,24 @@ def check_channels(check, level, block):
                 if not wide else f"{len(wide)} too wide, first {wide[0]}")
 
 
-# Cells, fill included, keep the row halo from every side of every macro, since a cell that abuts an SRAM breaks its
-# Metal1, NWell and nBuLay spacing rules
+# Rows keep the row halo from every side of every macro, so that no cell or fill abuts one. A cell that abuts an SRAM
+# breaks its Metal1, NWell and nBuLay spacing rules. Rows hold at every stage, where cells may not yet be legal.
 def check_halo(check, block, settings):
     halo_x, halo_y = (float(value) for value in settings["ROW_HALO"].split())
     macros = [(inst.getName(), box_um(block, inst.getBBox())) for inst in hard_objects(block)]
     near = []
-    cells = 0
-    for inst in block.getInsts():
-        if inst.getMaster().isBlock():
-            continue
-        cells += 1
-        box = box_um(block, inst.getBBox())
+    rows = block.getRows()
+    for row in rows:
+        box = box_um(block, row.getBBox())
         for name, macro in macros:
             zone = (macro[0] - halo_x, macro[1] - halo_y, macro[2] + halo_x, macro[3] + halo_y)
             if overlaps(box, zone):
                 gap_x = max(macro[0] - box[2], box[0] - macro[2], 0.0)
                 gap_y = max(macro[1] - box[3], box[1] - macro[3], 0.0)
-                near.append(f"{inst.getName()} {gap_x:.2f} um beside and {gap_y:.2f} um above or below {name}")
-    check.judge("macro halo", not near, f"{cells} cells at least {halo_x:g} um beside and {halo_y:g} um above or below "
-                f"{len(macros)} macros" if not near else f"{len(near)} cells inside the halo, first {near[0]}")
+                near.append(f"row {row.getName()} {gap_x:.2f} um beside and {gap_y:.2f} um above or below {name}")
+    check.judge("macro halo", bool(rows) and not near,
+                f"{len(rows)} rows at least {halo_x:g} um beside and {halo_y:g} um above or below {len(macros)} macros"
+                if rows and not near else f"{len(near)} rows inside the halo, first {near[0]}" if near else "no rows")
 
 
 def check_layers(check, level, block, settings):
