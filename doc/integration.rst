@@ -255,6 +255,60 @@ each partition (carrier-eco-1). The SCE input of every one of them traces back t
 ``scan_en`` therefore opens every gate, and every register behind a gate shifts. ``test_mode`` does not touch the
 gates, and in a capture each gate follows its functional enable.
 
+Hand-off views
+--------------
+
+``make handoff`` writes the views of both levels into ``build/handoff`` from their final layouts, and ``make
+integrator-check`` reads them back as the modem top would. Run ``make views`` first. In the names below, LEVEL is
+``demod_top`` or ``carrier_demod`` and CORNER is ``slow`` (1.08 V, 125 C), ``typ`` (1.20 V, 25 C) or ``fast``
+(1.32 V, -40 C, where the SRAMs' view is at -55 C).
+
+======================================= ========================================================================
+File                                    Contents
+======================================= ========================================================================
+``LEVEL.gds``                           final layout; ``demod_top`` holds the four partitions and both SRAMs
+``LEVEL.lef``                           abstract, to read after the kit's technology LEF and the approved-cell LEF
+``LEVEL_CORNER.lib``                    timing model of the functional mode, one session for each corner
+``LEVEL.v``, ``LEVEL.pg.v``             netlist without and with supply pins, fill left out, antenna diodes kept
+``LEVEL_CORNER.spef``                   extraction with the kit's rules, capacitance x1.12 at slow and x0.88 at fast
+``LEVEL.func.sdc``, ``LEVEL.shift.sdc`` constraints of each mode, which source nothing
+``reference_pins.txt``                  the reference pin of each level, mode and clock, with its arrivals
+``restricted_views/``                   the restricted-library script and the banned-cell list
+======================================= ========================================================================
+
+To time ``demod_top`` from its netlist, read the corner's approved-cell, SRAM and ``carrier_demod_CORNER.lib``
+Liberty, then ``demod_top.v``, ``demod_top_CORNER.spef`` and one of the SDC files.
+
+The abstract leaves the fuse bank's keep-out open. Its placement outline (an OVERLAP obstruction) and its
+obstructions on Metal1 to TopMetal1 cover the block less the keep-out, and on TopMetal2 it obstructs only the block's
+twelve supply straps there. ``make integrator-check`` places a buffer at the keep-out's centre and routes two wires
+to it on Metal2 to Metal5 from die pins east and north of the block, with no violation.
+
+Constraints in the hand-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each budget counts from the clock arrival at one named register clock pin, written as ``-clock CLOCK
+-reference_pin [get_pins {PIN}]``, which any SDC reader takes directly. The pin is the register whose rising arrival
+lies nearest the mean over all of that clock's registers at the three corners at once, found on the final layout with
+its extracted parasitics, midway between early and late arrival. Each SDC names it in a comment, and
+``reference_pins.txt`` gives its arrival at each corner. The timing models count their arcs from the block's clock
+pin instead: to apply a budget to a model, add the reference pin's arrival to the input delay and subtract it from
+the output delay.
+
+Timing models
+~~~~~~~~~~~~~
+
+The models cover the functional mode, without OCV derates. ``scan_en`` and ``test_mode`` (held at 0), ``rst_demod_n``
+(asynchronous, bounded inside the block) and the three AHB inputs that nothing reads have no arcs. Setup and hold are
+single values, and clock-to-output has one table, also used for hold. ``make integrator-check`` times ``demod_top``
+from its own netlist, parasitics and SDC with the partitions' models and compares every port arc of the ``demod_top``
+model against it. On the layout of run top-eco-1 the largest difference was 0.195 ns at the slow corner (hold at
+``slot_strobe[3]``, the model optimistic) and 0.041 ns at the fast corner, with the SDC's ``sg13g2_buf_2`` driving the
+clock pins. That driver gives a 0.66 ns edge at the slow corner, which the model, characterized with a sharp clock
+edge, does not see. With undriven clock pins the difference fell to 0.080 ns and 0.031 ns. Drive the clock pins with
+a strong clock buffer, or allow 0.2 ns at the slow corner. Do not derate the whole model instance: a 5% cell derate
+on it gave -0.21 ns of output hold at the slow corner where the netlist meets hold.
+
 Restricted cell library
 -----------------------
 
