@@ -52,12 +52,12 @@ with 5% OCV; hold is at the fast corner, 1.32 V, -40 C.
 | `rtl/` | SystemVerilog RTL: `common/` (package and wrappers), `carrier/` (partition), `top/` |
 | `tb/` | self-checking testbenches of both levels |
 | `model/` | bit-exact Python reference model and the generator of `tests/cases/` |
-| `tests/` | generated bench cases, the four-state reset check, the energy-sum test, scan-shift and flat-timing make files, and the banned-cell fixture |
+| `tests/` | generated bench cases, the four-state reset check, the energy-sum test, make files of the project's checks, and their fixtures |
 | `constraints/` | SDC for each level and mode (`func`, `shift`) |
 | `flow/` | OpenROAD-flow-scripts configuration and the floorplan, pin, macro, power-grid, scan, clock-tree and antenna hooks |
-| `scripts/` | restricted-view writer, banned-cell, floorplan, scan-shift, flat-timing, hold-share and four-state checks |
+| `scripts/` | restricted-view writer, `make signoff` driver, banned-cell, floorplan, scan-shift, flat-timing, hold-share, IR-share, antenna and four-state checks, cell table, hand-off writer (`handoff/`) and the integrator's read check |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
-| `doc/` | specification, interface, design review, verification |
+| `doc/` | specification, interface, design review, verification, integration notes |
 | `runs/` | run table, run records, layout pictures and the recorded sign-off figures (`signoff.csv`) |
 
 ## Tools
@@ -75,11 +75,14 @@ The test command is `make test`, which `.ci/run` calls.
 | Command | What it does |
 |---|---|
 | `make test` | everything CI runs: views, banned-cell check self-test, model self-test, cases regenerated and compared, the exhaustive energy-sum test, `signoff run --only lock,design,bench` at both levels, `signoff run --early` at both levels, the partition through global placement with the flow and floorplan checks, the four-state check, and mutants with coverage at both levels |
+| `make signoff` | from an empty `build/`: both levels to GDS with their ECOs, `signoff run --record` at the partition and then at the top, and every project check (scan shift, four-state, flat timing with the clock balance, hold-buffer share, banned cells and floorplan targets, IR-drop share, stricter antenna deck, hand-off views and the integrator's read check, and each check's test on bad inputs), one result line each, at a pinned 8 flow threads; it takes hours and runs outside CI |
+| `make handoff`, `make integrator-check` | the hand-off views of both levels into `build/handoff` (GDS, abstract LEF, Liberty at three corners, netlists, SPEF at three corners, stand-alone SDC of each mode), and a fresh OpenROAD and OpenSTA session that reads them as the modem top would |
 | `make layout` | every layout result from the committed files: the partition through GDS, its routed ECO and three timing views (`carrier_demod-eco`), then the top through GDS and its routed ECO (`demod_top-eco`) |
 | `make carrier_demod-final`, `make carrier_demod-eco`, `make demod_top-final` | single levels and stages: the partition to GDS, its ECO variant with its views (one corner a session), the top to GDS before its ECO |
 | `make carrier_demod-layout-checks`, `make demod_top-layout-checks` | banned cells in the final netlist and GDS, floorplan, keep-out, pin, channel, layer and scan targets on the final layout |
 | `make scan-shift`, `make flat-timing`, `make hold-share-carrier`, `make hold-share-top` | scan-shift simulation of every chain, flat timing of both levels, hold-buffer share |
-| `make scan-shift-test`, `make flat-timing-test`, `make hold-share-test` | each of those checks on bad inputs, which must fail |
+| `make ir-share`, `make antenna-strict-carrier`, `make antenna-strict-top`, `make cell-table` | IR drop of both levels added against the 3% rail budget, the kit's antenna deck made stricter on each final GDS, the cells by unit of the specification |
+| `make scan-shift-test`, `make flat-timing-test`, `make hold-share-test`, `make ir-share-test`, `make antenna-strict-test`, `make handoff-check-test`, `make integrator-check-test` | each of those checks on bad inputs, which must fail |
 | `signoff run signoff/carrier_demod.toml`, then `signoff run signoff/demod_top.toml` | whole sign-off, partition first |
 | `make bench`, `make mutants`, `make early`, `make four-state`, `make energy-sum-test` | single steps |
 
