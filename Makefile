@@ -81,6 +81,7 @@ include tests/scan_shift/scan_shift.mk
 include tests/ir_share/ir_share.mk
 include tests/antenna_strict/antenna_strict.mk
 include tests/cell_table/cell_table.mk
+include tests/compare_views/compare_views.mk
 
 # Everything that CI runs, in order of cost
 ci: views banned-check-test model-test cases-check energy-sum-test bench early four-state
