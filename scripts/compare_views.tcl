@@ -90,10 +90,11 @@ if {$side eq "compare"} {
         }
         if {$in_view != $in_flat} {
           set where [expr {$in_view ? "view" : "flat"}]
+          set columns {- -}
+          lset columns [expr {$in_view ? 0 : 1}] [format %.3f [dict get [set $where] $instance $pin $quantity]]
           dict lappend one_sided $instance "$pin $quantity"
-          lappend pin_lines [format "%-10s %-18s %-14s %9s %9s %9s %9s  %s" $instance $pin $quantity \
-            [expr {$in_view ? [format %.3f [dict get $view $instance $pin $quantity]] : "-"}] \
-            [expr {$in_flat ? [format %.3f [dict get $flat $instance $pin $quantity]] : "-"}] - - "only in the $where"]
+          lappend pin_lines [format "%-10s %-18s %-14s %9s %9s %9s %9s  %s" $instance $pin $quantity {*}$columns - - \
+            "only in the $where"]
           continue
         }
         set view_value [dict get $view $instance $pin $quantity]
