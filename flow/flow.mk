@@ -191,6 +191,7 @@ TOP_ECO_INPUTS = flow/scripts/top_eco.tcl $(addprefix $(TOP_RESULTS)/,6_final.od
 TOP_ECO_FLOW = $(MAKE) -C $(FLOW_HOME) --no-print-directory NUM_CORES=$(FLOW_THREADS) \
   DESIGN_CONFIG=$(CURDIR)/flow/demod_top/config.mk WORK_HOME=$(TOP_WORK) FLOW_VARIANT=eco
 TOP_ECO_HOLD_MARGIN = 0.04
+TOP_ECO_SETUP_MARGIN = 0.05
 
 .PHONY: demod_top-eco demod_top-eco-run
 demod_top-eco: demod_top-final
@@ -216,7 +217,7 @@ demod_top-eco-run:
 	sed '0,/^\*C_UNIT/s/^\*C_UNIT .*/*C_UNIT 0.88 PF/' $(TOP_RESULTS)/6_final.spef > $(TOP_FINAL)/eco_fast.spef
 	ECO_BALANCE_REPORTS="slow=$(TOP_ECO_BALANCE)/func_slow_1p08V_125C/balance.rpt fast=$(TOP_ECO_BALANCE)/func_fast_1p32V_m40C/balance.rpt" \
 	ECO_SOURCE=$(TOP_RESULTS) ECO_SLOW_SPEF=$(TOP_FINAL)/eco_slow.spef ECO_FAST_SPEF=$(TOP_FINAL)/eco_fast.spef \
-	  ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_FLOW) RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco.tcl \
+	  ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_FLOW) RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco.tcl \
 	  RUN_LOG_NAME_STEM=5_4_eco run
 	test -s $(TOP_FINAL)/6_1_fill.odb
 	cp $(TOP_FINAL)/6_1_fill.sdc $(TOP_FINAL)/6_final.sdc

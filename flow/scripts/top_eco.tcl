@@ -114,9 +114,10 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# Repair hold at both corners with a small margin, and setup if any edit cost it
+# Repair hold at both corners with a small margin, then setup with a margin too. With none, paths in u_wht1 closed at
+# 0.00 ns here came out at -0.015 ns in flat timing (run top-eco-2).
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
-repair_timing -setup -setup_margin 0 -verbose
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 report_worst_slack -max
 report_worst_slack -min
 
