@@ -1,5 +1,5 @@
 top-route-10: the top with its rows clear of the macros and the partitions' clocks balanced
-==========================================================================================
+===========================================================================================
 
 ``make layout`` from the top's floorplan at 8 threads, on the partition's final layout (run carrier-eco-1) with its
 views written again without the ports' driving cells (run flat-1). Three changes against run top-route-6:
