@@ -302,10 +302,11 @@ The models cover the functional mode, without OCV derates. ``scan_en`` and ``tes
 (asynchronous, bounded inside the block) and the three AHB inputs that nothing reads have no arcs. Setup and hold are
 single values, and clock-to-output has one table, also used for hold. ``make integrator-check`` times ``demod_top``
 from its own netlist, parasitics and SDC with the partitions' models and compares every port arc of the ``demod_top``
-model against it. On the layout of run top-eco-1 the largest difference was 0.195 ns at the slow corner (hold at
-``slot_strobe[3]``, the model optimistic) and 0.041 ns at the fast corner, with the SDC's ``sg13g2_buf_2`` driving the
-clock pins. That driver gives a 0.66 ns edge at the slow corner, which the model, characterized with a sharp clock
-edge, does not see. With undriven clock pins the difference fell to 0.080 ns and 0.031 ns. Drive the clock pins with
+model against it. On the layout of run top-eco-3 the largest difference was 0.200 ns at the slow corner (hold at
+``dec_ready``, the model optimistic) and 0.062 ns at the fast corner (hold at ``slot_strobe[0]``), with the SDC's
+``sg13g2_buf_2`` driving the clock pins. That driver gives a 0.66 ns edge at the slow corner (run top-eco-1), which
+the model, characterized with a sharp clock edge, does not see. With undriven clock pins the difference on the layout
+of run top-eco-1 fell from 0.195 ns to 0.080 ns at the slow corner and from 0.041 ns to 0.031 ns at the fast one. Drive the clock pins with
 a strong clock buffer, or allow 0.2 ns at the slow corner. Do not derate the whole model instance: a 5% cell derate
 on it gave -0.21 ns of output hold at the slow corner where the netlist meets hold.
 
