@@ -105,7 +105,9 @@ VDD         1,945.18, 2,020.78, 2,096.38, 2,171.98, 2,247.58, 2,323.18
 VSS         1,982.98, 2,058.58, 2,134.18, 2,209.78, 2,285.38, 2,360.98
 =========== ========================================================
 
-The fuse bank can therefore use every layer up to TopMetal1 inside the keep-out. Any TopMetal2 shape that the fuse
+The row under the keep-out is left empty as well (from run top-route-10 on), since cells' supply rails and wells
+reach 0.22 um past their row's edge and from that row they reached into the keep-out in top-eco-1. The fuse bank can
+therefore use every layer up to TopMetal1 inside the keep-out. Any TopMetal2 shape that the fuse
 bank or the modem top puts over it must keep its spacing to these straps.
 
 Pins
