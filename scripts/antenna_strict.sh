@@ -16,6 +16,8 @@ for file in "$gds" "$decks/antenna.drc"; do
   [ -s "$file" ] || { echo "antenna strict: missing input $file"; echo "antenna strict: FAIL"; exit 1; }
 done
 rm -rf "$out" && mkdir -p "$out"
+out=$(cd "$out" && pwd)
+gds=$(cd "$(dirname "$gds")" && pwd)/$(basename "$gds")
 
 # Count a driver's diffusion as protection only where the net itself reaches it, not through a higher metal. The
 # kit's deck counts any diode that the net meets, so it passes nets whose driver joins them only above the gate's layer.
