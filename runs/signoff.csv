@@ -12,20 +12,20 @@ carrier_demod,setup_slack_ns,0.48082
 carrier_demod,synth_cells,14271
 carrier_demod,timed_endpoints,17767
 carrier_demod,wire_length_um,1.02767e+06
-demod_top,bench_cycles,246971
+demod_top,bench_cycles,247443
 demod_top,bench_sample_overruns,0
 demod_top,bench_wht_per_kcycle,1000
-demod_top,cell_area_um2,813713
+demod_top,cell_area_um2,802725
 demod_top,core_area_um2,7.44582e+06
 demod_top,die_area_um2,7.49009e+06
 demod_top,die_aspect,1.30004
 demod_top,excepted_endpoints,368
 demod_top,exceptions,21
-demod_top,hold_slack_ns,0.06259
+demod_top,hold_slack_ns,0.068903
 demod_top,max_delays_ns,8
 demod_top,period_ns,8.477
-demod_top,power_mw,57.3147
-demod_top,setup_slack_ns,0.137463
+demod_top,power_mw,56.3822
+demod_top,setup_slack_ns,0.21707
 demod_top,synth_cells,36364
 demod_top,timed_endpoints,27555
-demod_top,wire_length_um,2.45387e+06
+demod_top,wire_length_um,2.38692e+06
