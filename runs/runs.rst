@@ -4,7 +4,7 @@ Runs
 Slow corner (1.08 V, 125 C, 5% OCV) for setup, fast corner for hold. Placed stages have ideal clocks and placement
 parasitics; clock-tree stages have the built tree and placement parasitics; routed stages have the flow's extraction.
 Overflow is the global router's; DRC is the detailed router's count at the end. Area is the standard-cell area of the
-stage. Each run has a record beside this table. Runs signoff-1 to signoff-4 are whole sign-off runs. Runs carrier-eco-1 and top-eco-1 to top-eco-3 are routed ECOs; top-eco-2 gives the ECO's own view of its
+stage. Each run has a record beside this table. Runs signoff-1 to signoff-6 are whole sign-off runs. Runs carrier-eco-1 and top-eco-1 to top-eco-3 are routed ECOs; top-eco-2 gives the ECO's own view of its
 repaired slack, since its layout was replaced before a stage report. Run flat-1 is an analysis of flat timing and
 run views-1 compares the partition's views with flat timing.
 
@@ -34,4 +34,5 @@ top-eco-1        demod_top     routed    +0.212   0.000    +0.048    0        0 
 top-route-10     demod_top     placed    -0.555   -11.864  -0.237    not run  not run 672,564    38,983
 top-route-10     demod_top     routed    +0.021   0.000    -0.121    0        0       798,574    44,922
 top-eco-2        demod_top     routed    +0.003   see rec. +0.040    0        0       802,723    45,200
+top-eco-3        demod_top     routed    +0.283   0.000    +0.044    0        0       802,725    45,200
 ================ ============= ========= ======== ======== ========= ======== ======= ========== ==========

@@ -7,17 +7,22 @@ slot buffer. The shared top (`demod_top`) tests every slot against preamble hypo
 decovers the data of each detected packet and streams it to the turbo decoder. Control is through an AHB-Lite
 register port. The design has 14 SRAMs: three in each partition and two at the top.
 
-<img src="runs/img/top_eco_1.png" alt="demod_top, final layout" width="560">
+<img src="runs/img/top_eco_3.png" alt="demod_top, final layout" width="560">
 
-The picture shows the final top of run `top-eco-1` (four partitions west, the top column east with the two
+The picture shows the final top of run `top-eco-3` (four partitions west, the top column east with the two
 elastic-buffer SRAMs at its south-east, the trim-fuse keep-out at the north-east corner).
 
-**Status.** The design is not signed off. The partition, after its routed ECO, passes its whole sign-off run
-(SIGNOFF PASS, run `signoff-3`). The top, routed to GDS on the partition's final views and closed by its own routed
-ECO (runs `top-route-6`, `top-eco-1`), passes 29 checks of its whole sign-off run, setup, hold, LVS and the
-partition's levels among them, and fails DRC with 315 markers where its rows abut the two FIFO SRAMs (run
-`signoff-4`). Flat timing of both final layouts misses hold by up to 0.085 ns. Every open item stands in
-`signoff/pending` with its figure.
+**Status.** The design is not signed off: no single `make signoff` run from a clean checkout has yet given SIGNOFF
+PASS at both levels with every project check. The figures below come from the runs they name: the top was routed
+at commit `3f07905` and closed by its ECO at commit `d79679d`, on the partition's layout of run `carrier-eco-1` with
+its views written again at commit `69e6c14`. The partition passes its whole sign-off (SIGNOFF PASS,
+run `signoff-3`). The top, routed again with its rows 6 um from the macros, its partitions' clocks balanced to its own
+registers and the row under the keep-out left empty (runs `top-route-10`, `top-eco-3`), passes every check of its
+whole sign-off run with DRC at 0 markers; that run (`signoff-5`) failed only on the pending row for the DRC markers
+of the earlier layout, and the repeat without it is run `signoff-6`. Flat timing of both final layouts passes in both
+modes at both corners. The project's checks that still fail stand in `signoff/pending` with their figures: the
+placed-cell count against the estimate, the cell table's hierarchical synthesis against the flat one, and the
+partition's timing views against flat timing.
 
 **RTL freeze.** The RTL is frozen at commit `e2bffc5` ("Select each bank's input vector from a local register"). After it, an RTL change needs a reason from a report, a
 review or a failing test, named in its commit.
@@ -29,21 +34,23 @@ with 5% OCV; hold is at the fast corner, 1.32 V, -40 C.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Demod clock | 117.96 MHz (8.477 ns) | partition: setup +0.481 ns; top: +0.137 ns; flat over both levels: -0.008 ns | signoff-3, signoff-4, top-eco-1 |
-| Hold | 0 | partition: +0.051 ns at the fast corner; top: +0.063 ns; flat over both levels: -0.085 ns | signoff-3, signoff-4, top-eco-1 |
+| Demod clock | 117.96 MHz (8.477 ns) | partition: setup +0.481 ns; top: +0.217 ns; flat over both levels: +0.005 ns | signoff-3, signoff-5, top-eco-3 |
+| Hold | 0 | partition: +0.051 ns at the fast corner; top: +0.069 ns; flat over both levels: +0.024 ns | signoff-3, signoff-5, top-eco-3 |
 | Partition clock insertion | 3.0 ns at slow | 1.86 ns mean, 0.28 ns skew, SRAMs 0.37 to 0.57 ns early | signoff-3 |
 | Transforms of both banks per 1,000 cycles | at least 999 | 1000 | bench, workload run |
 | Sample overruns at 1.2288 Mcps | 0 | 0 at both levels | bench, workload runs |
-| Placed cells over all levels | about 79,000 | 104,123 placed (4 x 16,354 + 38,707), 119,129 in the final layouts (4 x 18,385 + 45,589) | carrier-route-3, top-route-6, top-eco-1 |
-| Starting utilization | 52% partition, 54% top | 52.3% (partition), 53.1% (top column) | carrier-route-3, top-route-6 |
-| Die aspect | 1.3:1 | 1.3000 (3,120.5 x 2,400.3 um) | signoff-4 |
-| Banned cells | 0 | 0 in both final netlists and GDS | carrier-eco-1, top-eco-1 |
-| Static IR drop | 3% per rail (2.0% partition, 1.0% top) | partition 0.072%, top 0.142% | signoff-3, signoff-4 |
-| Hold buffers | under 10% of cell area | partition 3.65%, top 4.94% | carrier-eco-1, top-eco-1 |
-| Routing, DRC, LVS | clean | partition: 0 router violations, DRC 0, LVS clean; top: 0 router violations, LVS clean, DRC 315 markers at the FIFO SRAMs' west edges | signoff-3, signoff-4 |
-| Scan chains | every chain shifts | both final netlists: all ten chains, 0 mismatches | carrier-eco-1, top-eco-1 |
-| Coverage | 90% lines and branches | partition 99.4% / 98.9%, top 98.0% / 95.8% | signoff-3, signoff-4 |
-| Mutants | 85% of 30, 70% of 20 | partition 30 / 30 and 18 / 20, top 28 / 30 and 18 / 20 | signoff-3, signoff-4 |
+| Placed cells over all levels | about 79,000 | 104,515 placed (4 x 16,383 + 38,983), 118,740 in the final layouts (4 x 18,385 + 45,200) | carrier-route-3, top-route-10, top-eco-3 |
+| Starting utilization | 52% partition, 54% top | 52.3% (partition), 53.1% (top column) | carrier-route-3, top-route-10 |
+| Die aspect | 1.3:1 | 1.3000 (3,120.5 x 2,400.3 um); die area 1,346,650 um2 (partition) and 7,490,088 um2 (top) against 1,355,000 and 7,500,000 | signoff-3, signoff-5 |
+| Banned cells | 0 | 0 in both final netlists and GDS | carrier-eco-1, top-eco-3 |
+| Static IR drop | 3% per rail (2.0% partition, 1.0% top) | partition 0.072%, top 0.107%, 0.179% added over the levels | signoff-3, signoff-5 |
+| Hold buffers | under 10% of cell area | partition 3.65%, top 4.46% | carrier-eco-1, top-eco-3 |
+| Routing, DRC, LVS | clean | partition: 0 router violations, DRC 0, LVS clean; top: 0 router violations, DRC 0, LVS clean | signoff-3, signoff-5 |
+| Scan chains | every chain shifts | both final netlists: all ten chains, 0 mismatches | carrier-eco-1, top-eco-3 |
+| Coverage | 90% lines and branches | partition 99.4% / 98.9%, top 98.1% / 96.0% | signoff-3, signoff-5 |
+| Mutants | 85% of 30, 70% of 20 | partition 30 / 30 and 18 / 20, top 28 / 30 and 18 / 20 | signoff-3, signoff-5 |
+| Clock balance between the levels | within 0.1 ns | partitions' registers -0.031 to +0.091 ns from the top's mean (slow), -0.006 to +0.044 ns (fast) | top-eco-3 |
+| Fuse keep-out | no cells, no routing below TopMetal2 | 0 shapes below TopMetal2, the row under it empty, abstract open there | top-eco-3 |
 
 ## Layout of the repository
 
