@@ -30,7 +30,7 @@ plan of work but has no result yet.
      - The read path crosses the partition without extra registers and the bound counts from each word's issue to
        the first energy that includes it (10 cycles for the first word, 7 for the last).
      - RTL assertion on every read in every top run; placed timing of the read path
-     - passes in every top run; the routed top meets setup after its ECO (run top-eco-1)
+     - passes in every top run; the routed top meets setup after its ECO (runs top-eco-3, signoff-5)
    * - DR-3
      - Decover gives 8 to 16 words a cycle over four carriers against a FIFO that takes one.
      - medium
@@ -86,24 +86,26 @@ plan of work but has no result yet.
        and fail hold at the boundary.
      - medium
      - Clock and reset pins are in the east pin zone, the partition's tree is budgeted at 3.0 ns and the top's tree
-       is balanced to the partition's timing views.
-     - flat timing after the first routed pass
-     - the partitions' clock pins arrive at 1.54 to 1.67 ns in the routed top and their registers 0.18 to 0.32 ns
-       before the top's mean of 3.72 ns (run top-eco-1); flat timing of both final layouts is in the pending list
+       gives each partition's clock pin a buffer chain towards the top's mean register arrival, which the top's ECO
+       corrects to the offset that flat timing of the routed top finds.
+     - flat timing after the first routed pass, with the partitions' mean clock arrival against the top's
+     - passes: the partitions' registers lie within 0.091 ns of the top's mean at both corners, and flat timing of
+       both final layouts passes in both modes (setup +0.005 ns, hold +0.024 ns; runs flat-1, top-eco-3). In run
+       top-eco-1, before the balance, they were 0.52 to 0.61 ns early at the slow corner.
    * - DR-11
      - SRAM address and data hold is 0.85 to 0.96 ns at the slow corner, not the 0.35 ns of the fast corner.
      - medium
      - Each SRAM is clocked about 0.5 ns early and the remaining hold is fixed with buffers (about 650 a partition).
      - hold at both corners in the first routed pass; hold-buffer share
      - passes in the partition (runs carrier-eco-1, signoff-3): SRAMs clocked 0.37 to 0.57 ns early, hold +0.051 ns
-       at the fast corner with no SRAM pin failing, 975 hold buffers (3.65% of cell area); the top has 2,770 hold
-       buffers (4.94%, run top-eco-1)
+       at the fast corner with no SRAM pin failing, 975 hold buffers (3.65% of cell area); the top has 2,466 hold
+       buffers (4.46%, run top-eco-3)
    * - DR-12
      - Registering ``scan_en`` or ``test_mode`` at the partition boundary breaks the first shift cycle.
      - medium
      - Clock, reset, ``scan_en``, ``test_mode`` and the slot-read path are the only unregistered partition ports.
      - scan-shift simulation through every chain
-     - passes on both final netlists (runs carrier-eco-1 and top-eco-1), all ten chains with 0 mismatches; it first
+     - passes on both final netlists (runs carrier-eco-1 and top-eco-3), all ten chains with 0 mismatches; it first
        failed on the top's two own chains, whose reset-state synchronizers were reset from registers on the chains
        (fixed in the RTL)
    * - DR-13
