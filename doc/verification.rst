@@ -107,12 +107,24 @@ Check                          What it does
                                chain on its own clock; ``scan-shift-test`` cuts a link and ties a scan enable low and
                                requires both to fail
 ``make flat-timing``           extracts both final layouts at the slow and fast corners, links the top with all four
-                               partition instances and times both modes in sta; ``flat-timing-test`` removes and cuts a
-                               partition's parasitics and demands an impossible margin, and requires each to fail
+                               partition instances and times both modes in sta, and holds each partition's mean register
+                               clock arrival to within 0.1 ns of the top's; ``flat-timing-test`` removes and cuts a
+                               partition's parasitics, demands an impossible margin and a balance limit of 0 ns, and
+                               requires each to fail
 ``make hold-share-carrier``    gives the flow's hold buffers as a share of cell area against 10%; ``hold-share-test``
 ``make hold-share-top``        requires a failure at a limit of 0% and without a database
 ``make LEVEL-layout-checks``   banned cells in the final netlist and GDS, and the floorplan, keep-out, pin-side, channel,
-                               layer and scan targets on the final database
+                               macro-halo, layer and scan targets on the final database
+``make ir-share``              adds the two levels' static IR drop from their sign-off reports against the 3% rail
+                               budget; ``ir-share-test`` requires a failure at a tiny limit and on missing figures
+``make antenna-strict-LEVEL``  runs the kit's antenna deck, made stricter about protection diodes, on a final GDS and
+                               fails on any ratio above 220; ``antenna-strict-test`` feeds it bad marker files
+``make integrator-check``      reads the hand-off views in fresh OpenROAD and OpenSTA sessions as the modem top would
+                               and compares the top's timing model with its netlist; ``integrator-check-test`` and
+                               ``handoff-check-test`` require failures on a LEF without a pin, a missing port, a closed
+                               keep-out and a misplaced reference pin
+``make compare-views``         compares the partition's timing views with flat timing arc by arc at three corners
+                               (fails, run views-1)
 ============================== =========================================================================================
 
 The exhaustive energy test was seen to fail with the sign's correction moved one weight up (81,920 mismatches in
