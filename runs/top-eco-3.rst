@@ -51,7 +51,7 @@ instances), ``make hold-share-top`` 2,466 hold buffers (4.46% of the cell area),
 chains with 0 mismatches, ``make flat-timing-test`` passes (each bad input fails). The stricter antenna deck
 (``make antenna-strict-top``, 27 minutes) finds 32 markers of three nets, at ratios 214.7 (the partition's own net,
 as in the partition alone), 209.2 (a gate in the top column at x 2,912.9, y 437.7 um) and 202.6 (a gate inside
-``u_car3`` at x 2,268.1, y 1,940.4 um, whose net comes in from the top), all within the 220 that may stand. ``make
+``u_car3``'s outline at x 2,268.1, y 1,940.4 um), all within the 220 that may stand. ``make
 handoff`` and ``make integrator-check`` pass on this layout; the picture is below.
 
 .. image:: img/top_eco_3.png
