@@ -49,7 +49,7 @@ put that partition's pin late. The flat setup margin of 0.005 ns is thin.
 Checks of this layout: ``make demod_top-layout-checks`` 18 of 18 (no banned cell in 693,817 netlist and GDS
 instances), ``make hold-share-top`` 2,466 hold buffers (4.46% of the cell area), ``make scan-shift-top`` all ten
 chains with 0 mismatches, ``make flat-timing-test`` passes (each bad input fails). The stricter antenna deck
-(``make antenna-strict-top``, 27 minutes) finds 32 markers of three nets, at ratios 214.7 (the partition's own net,
+(``make antenna-strict-top``, 27 minutes) finds 32 markers at three places, at ratios 214.7 (the partition's own net,
 as in the partition alone), 209.2 (a gate in the top column at x 2,912.9, y 437.7 um) and 202.6 (a gate inside
 ``u_car3``'s outline at x 2,268.1, y 1,940.4 um), all within the 220 that may stand. ``make
 handoff`` and ``make integrator-check`` pass on this layout; the picture is below.
