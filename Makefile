@@ -95,5 +95,10 @@ test: ci
 signoff: views
 	bash scripts/make_signoff.sh
 
+# The same, with the release bars of both levels beside their sign-off runs
+.PHONY: release
+release: views
+	SIGNOFF_RELEASE=1 bash scripts/make_signoff.sh
+
 clean:
 	rm -rf $(BUILD)/signoff $(BUILD)/carrier_demod $(BUILD)/demod_top

@@ -1,25 +1,35 @@
 #!/usr/bin/env bash
-# Whole sign-off of both levels
+# Whole sign-off of both levels: layouts to GDS, both sign-off runs with --record, every project check and the test of
+# each check on a bad input. With SIGNOFF_RELEASE=1 (make release) it also runs the release bars at both levels.
+#
+# Steps that do not depend on each other run side by side in lanes, each with a fixed thread count, so that a run
+# repeats and uses at most 15 threads at once:
+#   phase 1  partition layout and ECO (8 threads)     | top synthesis (1), four-state check
+#   phase 2  top layout and ECO (8 threads)           | partition sign-off (-j 4), then its checks
+#                                                     | partition release bars (-j 3, release only)
+#   phase 3  top sign-off (-j 6), IR-drop share       | flat timing (4), top checks, hand-off (4), integrator check
+#            top release bars (-j 4, release only)    | stricter antenna deck on the top's GDS (1)
+#   phase 4  the test of every project check on bad inputs
+# Each step prints one result line as it ends; the run exits non-zero when any step fails.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 out=build/make-signoff
-jobs=${SIGNOFF_JOBS:-6}
-make_flags="--no-print-directory FLOW_THREADS=${FLOW_THREADS:-8}"
+release=${SIGNOFF_RELEASE:-0}
+make_flags="--no-print-directory FLOW_THREADS=8"
 mkdir -p "$out"
 summary=$out/summary.txt
 : > "$summary"
-failed=0
 start=$(date +%s)
 
 report() {
   local line
-  line=$(printf 'make signoff: %-26s %-4s %4d min  %s' "$1" "$2" "$3" "$4")
+  line=$(printf 'make signoff: %-28s %-4s %4d min  %s' "$1" "$2" "$3" "$4")
   echo "$line"
   echo "$line" >> "$summary"
 }
 
-# Run one step, log it and report its result line
+# Run one step, log it and report its result line. A sign-off step passes only on the verdict line SIGNOFF PASS.
 step() {
   local name=$1 verdict=$2
   shift 2
@@ -38,43 +48,143 @@ step() {
   if [ $status -eq 0 ]; then
     report "$name" PASS $(( ($(date +%s) - began) / 60 )) "$detail"
   else
-    failed=$((failed + 1))
     report "$name" FAIL $(( ($(date +%s) - began) / 60 )) "${detail:-exit $status} (see $log)"
   fi
   return $status
 }
 
-# Layout of both levels to GDS, ECOs included
-step layout make make $make_flags layout
+# A step that cannot run because a step it needs failed is reported as failed, never skipped in silence
+blocked() {
+  report "$1" FAIL 0 "not run: $2 failed"
+}
 
-# Sign-off of the partition, then of the top, which reads the partition's own run
-step signoff-carrier_demod signoff signoff run signoff/carrier_demod.toml --record --out build/signoff/carrier_demod -j "$jobs"
-step signoff-demod_top signoff signoff run signoff/demod_top.toml --record --out build/signoff/demod_top -j "$jobs"
+# Wait for every lane of a phase
+join() {
+  local pid
+  for pid in "$@"; do wait "$pid"; done
+}
 
-# Project checks on the final layouts
-step scan-shift-carrier make make $make_flags scan-shift-carrier
-step scan-shift-top make make $make_flags scan-shift-top
-step four-state make make $make_flags four-state
-step flat-timing make make $make_flags flat-timing
-step hold-share-carrier make make $make_flags hold-share-carrier
-step hold-share-top make make $make_flags hold-share-top
-step layout-checks-carrier make make $make_flags carrier_demod-layout-checks
-step layout-checks-top make make $make_flags demod_top-layout-checks
-step ir-share make make $make_flags ir-share
-step antenna-strict-carrier make make $make_flags antenna-strict-carrier
-step antenna-strict-top make make $make_flags antenna-strict-top
+signoff_run() {
+  local level=$1 jobs=$2
+  shift 2
+  signoff run signoff/$level.toml --out build/signoff/$level$( [ $# -gt 0 ] && [ "$1" = --release ] && echo .release ) \
+    -j "$jobs" "$@"
+}
 
-# Hand-off views and the integrator's read of them
-step handoff make make $make_flags handoff
-step integrator-check make make $make_flags integrator-check
+# Phase 1: the partition's layout; the top's synthesis needs nothing of it
+step four-state make make $make_flags four-state &
+lane_four_state=$!
+step synth-demod_top make make $make_flags demod_top-synth &
+lane_synth=$!
+step layout-carrier_demod make make $make_flags carrier_demod-eco
+carrier_layout=$?
+wait $lane_synth
+top_synth=$?
+wait $lane_four_state
 
-# Each project check on bad inputs, which must fail
+# Phase 2: the top's layout beside the partition's sign-off and checks
+if [ $carrier_layout -eq 0 ] && [ $top_synth -eq 0 ]; then
+  step layout-demod_top make make $make_flags layout &
+else
+  { blocked layout-demod_top "the partition's layout or the top's synthesis"; false; } &
+fi
+lane_top=$!
+
+carrier_lane() {
+  if [ $carrier_layout -ne 0 ]; then
+    for name in signoff-carrier_demod scan-shift-carrier hold-share-carrier layout-checks-carrier antenna-strict-carrier; do
+      blocked $name "the partition's layout"
+    done
+    return 1
+  fi
+  local status=0
+  step signoff-carrier_demod signoff signoff_run carrier_demod 4 --record || status=1
+  step scan-shift-carrier make make $make_flags scan-shift-carrier || status=1
+  step hold-share-carrier make make $make_flags hold-share-carrier || status=1
+  step layout-checks-carrier make make $make_flags carrier_demod-layout-checks || status=1
+  step antenna-strict-carrier make make $make_flags antenna-strict-carrier || status=1
+  return $status
+}
+carrier_lane &
+lane_carrier=$!
+
+if [ "$release" = 1 ]; then
+  if [ $carrier_layout -eq 0 ]; then
+    step release-carrier_demod signoff signoff_run carrier_demod 3 --release &
+  else
+    { blocked release-carrier_demod "the partition's layout"; false; } &
+  fi
+  lane_carrier_release=$!
+fi
+
+wait $lane_top
+top_layout=$?
+wait $lane_carrier
+[ "$release" = 1 ] && wait $lane_carrier_release
+
+# Phase 3: the top's sign-off beside its checks and the hand-off views
+top_lane() {
+  if [ $top_layout -ne 0 ]; then
+    blocked signoff-demod_top "the top's layout"
+    blocked ir-share "the top's layout"
+    return 1
+  fi
+  local status=0
+  step signoff-demod_top signoff signoff_run demod_top 6 --record || status=1
+  step ir-share make make $make_flags ir-share || status=1
+  return $status
+}
+
+checks_lane() {
+  if [ $top_layout -ne 0 ]; then
+    for name in flat-timing hold-share-top layout-checks-top scan-shift-top handoff integrator-check; do
+      blocked $name "the top's layout"
+    done
+    return 1
+  fi
+  local status=0
+  step flat-timing make make $make_flags flat-timing || status=1
+  step hold-share-top make make $make_flags hold-share-top || status=1
+  step layout-checks-top make make $make_flags demod_top-layout-checks || status=1
+  step scan-shift-top make make $make_flags scan-shift-top || status=1
+  step handoff make make $make_flags handoff || status=1
+  step integrator-check make make $make_flags integrator-check || status=1
+  return $status
+}
+
+antenna_lane() {
+  if [ $top_layout -ne 0 ]; then
+    blocked antenna-strict-top "the top's layout"
+    return 1
+  fi
+  step antenna-strict-top make make $make_flags antenna-strict-top
+}
+
+top_lane &
+lane_top_signoff=$!
+checks_lane &
+lane_checks=$!
+antenna_lane &
+lane_antenna=$!
+if [ "$release" = 1 ]; then
+  if [ $top_layout -eq 0 ]; then
+    step release-demod_top signoff signoff_run demod_top 4 --release &
+  else
+    { blocked release-demod_top "the top's layout"; false; } &
+  fi
+  lane_top_release=$!
+fi
+join $lane_top_signoff $lane_checks $lane_antenna
+[ "$release" = 1 ] && wait $lane_top_release
+
+# Phase 4: each project check on bad inputs, which must fail
 for check in banned-check scan-shift flat-timing hold-share ir-share antenna-strict handoff-check integrator-check; do
   step $check-test make make $make_flags $check-test
 done
 
 total=$(( ($(date +%s) - start) / 60 ))
-if [ $failed -gt 0 ]; then
+failed=$(grep -c '^make signoff: .* FAIL ' "$summary")
+if [ "$failed" -gt 0 ]; then
   echo "make signoff: $failed steps failed in $total min (summary in $summary)" | tee -a "$summary"
   exit 1
 fi
