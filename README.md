@@ -81,7 +81,8 @@ The test command is `make test`, which `.ci/run` calls.
 | Command | What it does |
 |---|---|
 | `make test` | everything CI runs: views, banned-cell check self-test, model self-test, cases regenerated and compared, the exhaustive energy-sum test, `signoff run --only lock,design,bench` at both levels, `signoff run --early` at both levels, the partition through global placement with the flow and floorplan checks, the four-state check, and mutants with coverage at both levels |
-| `make signoff` | from an empty `build/`: both levels to GDS with their ECOs, `signoff run --record` at the partition and then at the top, and every project check (scan shift, four-state, flat timing with the clock balance, hold-buffer share, banned cells and floorplan targets, IR-drop share, stricter antenna deck, hand-off views and the integrator's read check, and each check's test on bad inputs), one result line each, at a pinned 8 flow threads; it takes hours and runs outside CI |
+| `make signoff` | from an empty `build/`: both levels to GDS with their ECOs, `signoff run --record` at the partition and then at the top, and every project check (scan shift, four-state, flat timing with the clock balance, hold-buffer share, banned cells and floorplan targets, IR-drop share, stricter antenna deck, hand-off views and the integrator's read check, and each check's test on bad inputs), one result line each; steps that do not depend on each other run side by side in lanes of fixed thread counts (8 flow threads, 15 at most in all), so that a run repeats; it takes about five hours and runs outside CI |
+| `make release` | `make signoff` with `signoff run --release` at both levels beside the sign-off runs |
 | `make handoff`, `make integrator-check` | the hand-off views of both levels into `build/handoff` (GDS, abstract LEF, Liberty at three corners, netlists, SPEF at three corners, stand-alone SDC of each mode), and a fresh OpenROAD and OpenSTA session that reads them as the modem top would |
 | `make layout` | every layout result from the committed files: the partition through GDS, its routed ECO and three timing views (`carrier_demod-eco`), then the top through GDS and its routed ECO (`demod_top-eco`) |
 | `make carrier_demod-final`, `make carrier_demod-eco`, `make demod_top-final` | single levels and stages: the partition to GDS, its ECO variant with its views (one corner a session), the top to GDS before its ECO |
