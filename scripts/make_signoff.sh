@@ -5,10 +5,11 @@
 # Steps that do not depend on each other run side by side in lanes, each with a fixed thread count, so that a run
 # repeats and uses at most 15 threads at once:
 #   phase 1  partition layout and ECO (8 threads)     | top synthesis (1), four-state check
-#   phase 2  top layout and ECO (8 threads)           | partition sign-off (-j 4), then its checks
-#                                                     | partition release bars (-j 3, release only)
-#   phase 3  top sign-off (-j 6), IR-drop share       | flat timing (4), top checks, hand-off (4), integrator check
-#            top release bars (-j 4, release only)    | stricter antenna deck on the top's GDS (1)
+#   phase 2  top layout and ECO (8 threads)           | partition sign-off (-j 4), its release bars (-j 4, release
+#                                                     | only), then its checks
+#   phase 3  top sign-off (-j 6), IR-drop share,      | flat timing (4), top checks, hand-off (4), integrator check
+#            top release bars (-j 6, release only)    | stricter antenna deck on the top's GDS (1)
+# A release run compares the level's figures with those that its sign-off run has just recorded, so it follows it.
 #   phase 4  the test of every project check on bad inputs
 # Each step prints one result line as it ends; the run exits non-zero when any step fails.
 set -uo pipefail
@@ -92,13 +93,17 @@ lane_top=$!
 
 carrier_lane() {
   if [ $carrier_layout -ne 0 ]; then
-    for name in signoff-carrier_demod scan-shift-carrier hold-share-carrier layout-checks-carrier antenna-strict-carrier; do
+    for name in signoff-carrier_demod $( [ "$release" = 1 ] && echo release-carrier_demod ) scan-shift-carrier hold-share-carrier layout-checks-carrier antenna-strict-carrier; do
       blocked $name "the partition's layout"
     done
     return 1
   fi
   local status=0
   step signoff-carrier_demod signoff signoff_run carrier_demod 4 --record || status=1
+  # The release bars compare the figures with the ones just recorded, so they follow the sign-off run
+  if [ "$release" = 1 ]; then
+    step release-carrier_demod signoff signoff_run carrier_demod 4 --release || status=1
+  fi
   step scan-shift-carrier make make $make_flags scan-shift-carrier || status=1
   step hold-share-carrier make make $make_flags hold-share-carrier || status=1
   step layout-checks-carrier make make $make_flags carrier_demod-layout-checks || status=1
@@ -108,30 +113,24 @@ carrier_lane() {
 carrier_lane &
 lane_carrier=$!
 
-if [ "$release" = 1 ]; then
-  if [ $carrier_layout -eq 0 ]; then
-    step release-carrier_demod signoff signoff_run carrier_demod 3 --release &
-  else
-    { blocked release-carrier_demod "the partition's layout"; false; } &
-  fi
-  lane_carrier_release=$!
-fi
-
 wait $lane_top
 top_layout=$?
 wait $lane_carrier
-[ "$release" = 1 ] && wait $lane_carrier_release
 
 # Phase 3: the top's sign-off beside its checks and the hand-off views
 top_lane() {
   if [ $top_layout -ne 0 ]; then
     blocked signoff-demod_top "the top's layout"
     blocked ir-share "the top's layout"
+    [ "$release" = 1 ] && blocked release-demod_top "the top's layout"
     return 1
   fi
   local status=0
   step signoff-demod_top signoff signoff_run demod_top 6 --record || status=1
   step ir-share make make $make_flags ir-share || status=1
+  if [ "$release" = 1 ]; then
+    step release-demod_top signoff signoff_run demod_top 6 --release || status=1
+  fi
   return $status
 }
 
@@ -166,16 +165,7 @@ checks_lane &
 lane_checks=$!
 antenna_lane &
 lane_antenna=$!
-if [ "$release" = 1 ]; then
-  if [ $top_layout -eq 0 ]; then
-    step release-demod_top signoff signoff_run demod_top 4 --release &
-  else
-    { blocked release-demod_top "the top's layout"; false; } &
-  fi
-  lane_top_release=$!
-fi
 join $lane_top_signoff $lane_checks $lane_antenna
-[ "$release" = 1 ] && wait $lane_top_release
 
 # Phase 4: each project check on bad inputs, which must fail
 for check in banned-check scan-shift flat-timing hold-share ir-share antenna-strict handoff-check integrator-check; do
