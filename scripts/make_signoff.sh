@@ -41,7 +41,8 @@ step() {
   status=$?
   if [ "$verdict" = signoff ]; then
     detail=$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' "$log" | tail -n 1)
-    [ "$detail" = "SIGNOFF PASS" ] || status=1
+    # The verdict line reads "SIGNOFF PASS NAME: ..."; OPEN, PARTIAL, FAIL and ERROR fail the step
+    case "$detail" in "SIGNOFF PASS "*) ;; *) status=1 ;; esac
     [ -n "$detail" ] || detail="no verdict line"
   else
     detail=$(grep -E 'PASS|FAIL' "$log" | tail -n 1 | cut -c1-120)
