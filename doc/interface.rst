@@ -286,7 +286,7 @@ release with no SRAM owned                   ignored                            
 release still missing when the third word    ``LATE_RELEASES`` counts one and writing goes on into the    ``+case=late``
 of a slot is due into its SRAM               owned SRAM, held words first
 read of the SRAM that is being written       the read returns an unspecified word and the write is not    every ``+case`` run
-                                             disturbed
+                                             disturbed                                                    but the workload run
 ``FINGER`` write in the cycle of a tracking  the written delay is kept                                    ``+test=reset``
 step of that finger
 ``FINGER`` write earlier in the pass in      the step moves the written delay by one                      ``+test=reset``

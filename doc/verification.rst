@@ -36,9 +36,11 @@ A case that releases each slot at once, on a stream whose strobes are one slot a
 its slots announced exactly one slot of samples apart. The bench then presents each release but the last two cycles
 before the next slot's ``sb_slot_ready`` pulse, so that the partition takes it in the cycle in which it announces
 that slot, and fails if the pulse comes in any other cycle. The ``STATUS`` reads that follow every change of
-ownership show both the release and the new slot. In every ``+case`` run, each cycle without a slot read reads the
-SRAM being written at a random address. Between 512 and 1,855 of these reads meet a write in one run, and every slot
-read later must still match the model.
+ownership show both the release and the new slot. In every ``+case`` run but the workload run, each cycle without a
+slot read reads the SRAM being written at a random address. Between 512 and 1,855 of these reads meet a write in one
+run, and every slot read later must still match the model. The workload run leaves these reads out, since its activity
+gives the power figure and stands for the top's reader, which reads a slot only once it is announced; with them, the
+partition's power at the typical corner was 18.65 mW, 8.92 mW of it in the SRAMs (run make-signoff-1).
 
 In ``+test=reset`` fingers 4 and 5 share a delay, so they track alike. The bench reads ``FINGER`` 4 in every cycle
 around the first pilot update to find the cycle of its step, and half a slot later writes it in the cycle of the

@@ -204,6 +204,7 @@ module carrier_demod_tb;
 
   // slot expectations of the run
   bit         compare_slots = 1'b0;
+  bit         idle_reads = 1'b0;
   bit         slots_allowed = 1'b1;
   int         slots_expected = 0;
   int         read_delay = 0;
@@ -473,9 +474,10 @@ module carrier_demod_tb;
       word_check_reset[slot] = reset_count;
       if (word == SLOT_WORDS - 1)
         void'(read_jobs.pop_front());
-    end else if (compare_slots) begin
+    end else if (compare_slots && idle_reads) begin
       // Read the SRAM being written in each cycle of a case that has no slot read. The word is unspecified, and
-      // the slots read later must match the model all the same.
+      // the slots read later must match the model all the same. The workload run leaves these reads out, since
+      // its activity stands for the top's reader, which reads a slot only once it is announced.
       sb_rd_en = 1'b1;
       sb_rd_addr = {sram_next, 9'($urandom)};
       word_check_valid[slot] = 1'b1;
@@ -818,6 +820,7 @@ module carrier_demod_tb;
     read_delay = int'(meta[7]);
     release_hold = int'(meta[8]);
     compare_slots = 1'b1;
+    idle_reads = !workload;
 
     // A case that releases at once and whose strobes are one slot apart, with no mid-run write, has its slots
     // announced a fixed number of cycles apart, so each release but the last is timed to meet an announcement.
