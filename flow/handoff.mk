@@ -92,12 +92,15 @@ handoff-check-test: views
 	     --keepout $(HANDOFF_OUT)/logs/demod_top.keepout > $(HANDOFF_CHECK_TEST)/lef.log 2>&1; then \
 	  echo "FAIL: the abstract check passed a closed keep-out"; exit 1; fi
 	grep "the obstructions differ from the outline less the keep-out" $(HANDOFF_CHECK_TEST)/lef.log
-	@echo "handoff-check-test: a keep-out list without the Metal1 rails that the stream holds (must fail)"
-	grep -v '^Metal1 ' $(HANDOFF_OUT)/logs/demod_top.keepout > $(HANDOFF_CHECK_TEST)/rails.keepout
+# The list must name shapes that the stream holds inside the keep-out: the top's row under it is empty, so only its
+# TopMetal2 straps are there (a list without Metal1 lines, the first form of this case, no longer differs)
+	@echo "handoff-check-test: a keep-out list without the TopMetal2 straps that the stream holds (must fail)"
+	@grep -q '^TopMetal2 ' $(HANDOFF_OUT)/logs/demod_top.keepout || { echo "FAIL: the keep-out list names no TopMetal2 strap"; exit 1; }
+	grep -v '^TopMetal2 ' $(HANDOFF_OUT)/logs/demod_top.keepout > $(HANDOFF_CHECK_TEST)/straps.keepout
 	@if $(PYTHON_EXE) scripts/handoff/check_lef.py $(HANDOFF_LEF_CHECK) --lef $(HANDOFF_OUT)/demod_top.lef \
-	     --keepout $(HANDOFF_CHECK_TEST)/rails.keepout > $(HANDOFF_CHECK_TEST)/rails.log 2>&1; then \
-	  echo "FAIL: the abstract check passed a keep-out list that misses the stream's rails"; exit 1; fi
-	grep "shapes inside the keep-out differ from the stream's on Metal1" $(HANDOFF_CHECK_TEST)/rails.log
+	     --keepout $(HANDOFF_CHECK_TEST)/straps.keepout > $(HANDOFF_CHECK_TEST)/straps.log 2>&1; then \
+	  echo "FAIL: the abstract check passed a keep-out list that misses the stream's straps"; exit 1; fi
+	grep "shapes inside the keep-out differ from the stream's on TopMetal2" $(HANDOFF_CHECK_TEST)/straps.log
 	@echo "handoff-check-test: a keep-out lower and wider than the layout's, over cells and wires (must fail)"
 	@if openroad -python -no_init -no_splash -threads 1 -exit scripts/handoff/keepout.py $(HANDOFF_TOP_RESULTS)/6_final.odb \
 	     --fraction-x 0.80 --fraction-y 0.75 --out $(HANDOFF_CHECK_TEST)/wide.keepout > $(HANDOFF_CHECK_TEST)/keepout.log 2>&1; then \
