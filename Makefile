@@ -95,7 +95,8 @@ test: ci
 signoff: views
 	bash scripts/make_signoff.sh
 
-# The same, with the release bars of both levels beside their sign-off runs
+# The same, with the release bars of both levels in place of their sign-off runs: they compare every figure with the
+# committed record in runs/signoff.csv, which they do not write
 .PHONY: release
 release: views
 	SIGNOFF_RELEASE=1 bash scripts/make_signoff.sh

@@ -1,15 +1,14 @@
 #!/usr/bin/env bash
-# Whole sign-off of both levels: layouts to GDS, both sign-off runs with --record, every project check and the test of
-# each check on a bad input. With SIGNOFF_RELEASE=1 (make release) it also runs the release bars at both levels.
+# Whole sign-off of both levels: layouts to GDS, both sign-off runs, every project check and the test of each check on a
+# bad input. The sign-off runs write their figures into runs/signoff.csv (--record). With SIGNOFF_RELEASE=1 (make
+# release) they run the release bars instead (--release), which compare the figures with the committed record.
 #
 # Steps that do not depend on each other run side by side in lanes, each with a fixed thread count, so that a run
 # repeats and uses at most 15 threads at once:
 #   phase 1  partition layout and ECO (8 threads)     | top synthesis (1), four-state check
-#   phase 2  top layout and ECO (8 threads)           | partition sign-off (-j 4), its release bars (-j 4, release
-#                                                     | only), then its checks
-#   phase 3  top sign-off (-j 6), IR-drop share,      | flat timing (4), top checks, hand-off (4), integrator check
-#            top release bars (-j 6, release only)    | stricter antenna deck on the top's GDS (1)
-# A release run compares the level's figures with those that its sign-off run has just recorded, so it follows it.
+#   phase 2  top layout and ECO (8 threads)           | partition sign-off (-j 4), then its checks
+#   phase 3  top sign-off (-j 6), IR-drop share       | flat timing (4), top checks, hand-off (4), integrator check
+#                                                     | stricter antenna deck on the top's GDS (1)
 #   phase 4  the test of every project check on bad inputs
 # Each step prints one result line as it ends; the run exits non-zero when any step fails.
 set -uo pipefail
@@ -66,11 +65,16 @@ join() {
   for pid in "$@"; do wait "$pid"; done
 }
 
+# A release run takes the sign-off run's place and folder, where the top's levels check and the IR share read it
+if [ "$release" = 1 ]; then
+  signoff_mode=--release
+  signoff_step=release
+else
+  signoff_mode=--record
+  signoff_step=signoff
+fi
 signoff_run() {
-  local level=$1 jobs=$2
-  shift 2
-  signoff run signoff/$level.toml --out build/signoff/$level$( [ $# -gt 0 ] && [ "$1" = --release ] && echo .release ) \
-    -j "$jobs" "$@"
+  signoff run signoff/$1.toml --out build/signoff/$1 -j "$2" $signoff_mode
 }
 
 # Phase 1: the partition's layout; the top's synthesis needs nothing of it
@@ -94,17 +98,13 @@ lane_top=$!
 
 carrier_lane() {
   if [ $carrier_layout -ne 0 ]; then
-    for name in signoff-carrier_demod $( [ "$release" = 1 ] && echo release-carrier_demod ) scan-shift-carrier hold-share-carrier layout-checks-carrier antenna-strict-carrier; do
+    for name in $signoff_step-carrier_demod scan-shift-carrier hold-share-carrier layout-checks-carrier antenna-strict-carrier; do
       blocked $name "the partition's layout"
     done
     return 1
   fi
   local status=0
-  step signoff-carrier_demod signoff signoff_run carrier_demod 4 --record || status=1
-  # The release bars compare the figures with the ones just recorded, so they follow the sign-off run
-  if [ "$release" = 1 ]; then
-    step release-carrier_demod signoff signoff_run carrier_demod 4 --release || status=1
-  fi
+  step $signoff_step-carrier_demod signoff signoff_run carrier_demod 4 || status=1
   step scan-shift-carrier make make $make_flags scan-shift-carrier || status=1
   step hold-share-carrier make make $make_flags hold-share-carrier || status=1
   step layout-checks-carrier make make $make_flags carrier_demod-layout-checks || status=1
@@ -121,17 +121,13 @@ wait $lane_carrier
 # Phase 3: the top's sign-off beside its checks and the hand-off views
 top_lane() {
   if [ $top_layout -ne 0 ]; then
-    blocked signoff-demod_top "the top's layout"
+    blocked $signoff_step-demod_top "the top's layout"
     blocked ir-share "the top's layout"
-    [ "$release" = 1 ] && blocked release-demod_top "the top's layout"
     return 1
   fi
   local status=0
-  step signoff-demod_top signoff signoff_run demod_top 6 --record || status=1
+  step $signoff_step-demod_top signoff signoff_run demod_top 6 || status=1
   step ir-share make make $make_flags ir-share || status=1
-  if [ "$release" = 1 ]; then
-    step release-demod_top signoff signoff_run demod_top 6 --release || status=1
-  fi
   return $status
 }
 
