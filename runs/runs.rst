@@ -6,7 +6,9 @@ parasitics; clock-tree stages have the built tree and placement parasitics; rout
 Overflow is the global router's; DRC is the detailed router's count at the end. Area is the standard-cell area of the
 stage. Each run has a record beside this table. Runs signoff-1 to signoff-6 are whole sign-off runs. Runs carrier-eco-1 and top-eco-1 to top-eco-3 are routed ECOs; top-eco-2 gives the ECO's own view of its
 repaired slack, since its layout was replaced before a stage report. Run flat-1 is an analysis of flat timing and
-run views-1 compares the partition's views with flat timing.
+run views-1 compares the partition's views with flat timing. Run make-signoff-1 is ``make release`` from a clean clone:
+both levels rebuilt from their sources to GDS, their sign-off runs and every project check; its rows give the
+sign-off figures, and its layouts equal those of runs carrier-eco-1 and top-eco-3.
 
 ================ ============= ========= ======== ======== ========= ======== ======= ========== ==========
 Run              Level         Stage     WNS (ns) TNS (ns) Hold (ns) Overflow DRC     Area (um2) Cells
@@ -35,4 +37,6 @@ top-route-10     demod_top     placed    -0.555   -11.864  -0.237    not run  no
 top-route-10     demod_top     routed    +0.021   0.000    -0.121    0        0       798,574    44,922
 top-eco-2        demod_top     routed    +0.003   see rec. +0.040    0        0       802,723    45,200
 top-eco-3        demod_top     routed    +0.283   0.000    +0.044    0        0       802,725    45,200
+make-signoff-1   carrier_demod sign-off  +0.481   0.000    +0.051    0        0       387,741    18,385
+make-signoff-1   demod_top     sign-off  +0.217   0.000    +0.069    0        0       802,725    45,200
 ================ ============= ========= ======== ======== ========= ======== ======= ========== ==========
