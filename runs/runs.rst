@@ -8,7 +8,8 @@ stage. Each run has a record beside this table. Runs signoff-1 to signoff-6 are 
 repaired slack, since its layout was replaced before a stage report. Run flat-1 is an analysis of flat timing and
 run views-1 compares the partition's views with flat timing. Run make-signoff-1 is ``make release`` from a clean clone:
 both levels rebuilt from their sources to GDS, their sign-off runs and every project check; its rows give the
-sign-off figures, and its layouts equal those of runs carrier-eco-1 and top-eco-3.
+sign-off figures, and its layouts equal those of runs carrier-eco-1 and top-eco-3. Run make-signoff-2 is the closing
+run and release 1.0: ``make release`` from a clean clone of commit ``f671f18``, with every step passed.
 
 ================ ============= ========= ======== ======== ========= ======== ======= ========== ==========
 Run              Level         Stage     WNS (ns) TNS (ns) Hold (ns) Overflow DRC     Area (um2) Cells
@@ -39,4 +40,6 @@ top-eco-2        demod_top     routed    +0.003   see rec. +0.040    0        0 
 top-eco-3        demod_top     routed    +0.283   0.000    +0.044    0        0       802,725    45,200
 make-signoff-1   carrier_demod sign-off  +0.481   0.000    +0.051    0        0       387,741    18,385
 make-signoff-1   demod_top     sign-off  +0.217   0.000    +0.069    0        0       802,725    45,200
+make-signoff-2   carrier_demod sign-off  +0.481   0.000    +0.051    0        0       387,741    18,385
+make-signoff-2   demod_top     sign-off  +0.217   0.000    +0.069    0        0       802,725    45,200
 ================ ============= ========= ======== ======== ========= ======== ======= ========== ==========

@@ -11,25 +11,20 @@ register port. The design has 14 SRAMs: three in each partition and two at the t
 
 The picture shows the final top (four partitions west, the top column east with the two elastic-buffer SRAMs at its
 south-east, the trim-fuse keep-out at the north-east corner). It was drawn from run `top-eco-3`; the clean run
-`make-signoff-1` rebuilt the same layout and drew a picture equal to it byte for byte.
+`make-signoff-1` rebuilt the same layout and drew a picture equal to it byte for byte, and run `make-signoff-2`
+rebuilt the same netlists and parasitics again.
 
-**Status.** The figures below come from run `make-signoff-1`: `make release` in a fresh clone of commit `67b17b6` with
-an empty `build/`, which rebuilt both levels from their sources to GDS in 191 minutes. It gave SIGNOFF PASS at
-`carrier_demod` and at `demod_top`, and every project check passed (scan shift, four-state, flat timing, hold share,
-banned cells and floorplan targets, IR-drop share, stricter antenna deck, hand-off views and the integrator check).
-The run as a whole still exited 1, with five steps marked FAIL: the driver misread both SIGNOFF PASS lines as
-failures, the release bars compared the power with figures recorded before a change of the partition bench, and the
-test of the hand-off check used a bad input that the current layout no longer makes bad. Each is fixed in a later
-commit (`a0280e3`, `4900bce`, `f671f18`, `d9c4f14`); the release bars of the partition, repeated in the same clone
-after its record run, gave SIGNOFF PASS. The closing `make release` on those fixes (run `make-signoff-2`) has not
-finished, so the design is not yet closed by one whole run, and release 1.0 is not made.
-
-The power figures of `make-signoff-1` (18.65 mW for a partition, 93.77 mW for the whole block at the typical corner)
-stand for a partition bench that read the idle SRAM in every cycle of the workload run; from commit `4900bce` the
-workload run leaves those reads out, and the partition then reads 9.30 mW on the same layout
-(`signoff run --only power`). The project's checks that still fail stand in `signoff/pending` with their figures:
-the placed-cell count against the estimate, the cell table's hierarchical synthesis against the flat one, and the
-partition's timing views against flat timing.
+**Status.** The design is closed. The figures below come from run `make-signoff-2`: `make release` in a fresh clone
+of commit `f671f18` with an empty `build/`, which rebuilt both levels from their sources to GDS and passed every step
+in 154 minutes: SIGNOFF PASS at `carrier_demod` and at `demod_top` with the release bars and every figure within the
+committed record, and every project check (scan shift through all ten chains, four-state, flat timing with the clock
+balance, hold share, banned cells and floorplan targets, IR-drop share, stricter antenna deck, hand-off views and the
+integrator check, and each check's test on bad inputs). The run before it, `make-signoff-1` on commit `67b17b6`, gave
+the same verdicts and layouts, but five of its steps were marked FAIL (a driver that misread the verdict lines, power
+compared with a record from before a partition bench change, and a stale bad input in a test); its record gives the
+causes and fixes. Open: the project's checks that still fail stand in `signoff/pending` with their figures: the
+placed-cell count against the estimate, the cell table's hierarchical synthesis against the flat one, and the
+partition's timing views against flat timing. The tool did not check metal density at either level.
 
 **RTL freeze.** The RTL is frozen at commit `e2bffc5` ("Select each bank's input vector from a local register"). After it, an RTL change needs a reason from a report, a
 review or a failing test, named in its commit.
@@ -41,23 +36,32 @@ with 5% OCV; hold is at the fast corner, 1.32 V, -40 C.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Demod clock | 117.96 MHz (8.477 ns) | partition: setup +0.481 ns; top: +0.217 ns; flat over both levels: +0.005 ns | make-signoff-1 |
-| Hold | 0 | partition: +0.051 ns at the fast corner; top: +0.069 ns; flat over both levels: +0.024 ns | make-signoff-1 |
-| Partition clock insertion | 3.0 ns at slow | 1.86 ns mean, 0.28 ns skew (SRAMs 0.37 to 0.57 ns early in runs carrier-eco-1 and signoff-3, on the same layout) | make-signoff-1 |
-| Transforms of both banks per 1,000 cycles | at least 999 | 1000 | make-signoff-1 (top bench, workload run) |
-| Sample overruns at 1.2288 Mcps | 0 | 0 at both levels | make-signoff-1 (workload runs) |
-| Placed cells over all levels | about 79,000 | 104,515 placed (4 x 16,383 + 38,983), 118,740 in the final layouts (4 x 18,385 + 45,200) | make-signoff-1 |
-| Starting utilization | 52% partition, 54% top | 52.3% (partition), 53.1% (top column) | make-signoff-1 |
-| Die aspect | 1.3:1 | 1.3000 (3,120.5 x 2,400.3 um); die area 1,346,650 um2 (partition) and 7,490,088 um2 (top) against 1,355,000 and 7,500,000 | make-signoff-1 |
-| Banned cells | 0 | 0 in both final netlists and GDS | make-signoff-1 |
-| Static IR drop | 3% per rail (2.0% partition, 1.0% top) | partition 0.072%, top 0.1065%, 0.179% added over the levels | make-signoff-1 |
-| Hold buffers | under 10% of cell area | partition 3.65%, top 4.46% | make-signoff-1 |
-| Routing, DRC, LVS | clean | partition: 0 router violations, DRC 0, LVS clean; top: 0 router violations, DRC 0, LVS clean (density not checked) | make-signoff-1 |
-| Scan chains | every chain shifts | both final netlists: all ten chains, 0 mismatches | make-signoff-1 |
-| Coverage | 90% lines and branches | partition 99.4% / 98.9%, top 98.1% / 96.0% | make-signoff-1 |
-| Mutants | 85% of 30, 70% of 20 | partition 30 / 30 and 18 / 20, top 28 / 30 and 18 / 20 | make-signoff-1 |
-| Clock balance between the levels | within 0.1 ns | partitions' registers -0.031 to +0.091 ns from the top's mean (slow), -0.006 to +0.044 ns (fast) | make-signoff-1 |
-| Fuse keep-out | no cells, no routing below TopMetal2 | 0 cells or shapes below TopMetal2, the row under it empty, abstract open there | make-signoff-1 |
+| Demod clock | 117.96 MHz (8.477 ns) | partition: setup +0.481 ns; top: +0.217 ns; flat over both levels: +0.005 ns | make-signoff-2 |
+| Hold | 0 | partition: +0.051 ns at the fast corner; top: +0.069 ns; flat over both levels: +0.024 ns | make-signoff-2 |
+| Partition clock insertion | 3.0 ns at slow | 1.86 ns mean, 0.28 ns skew (SRAMs 0.37 to 0.57 ns early in runs carrier-eco-1 and signoff-3, on the same layout) | make-signoff-2 |
+| Transforms of both banks per 1,000 cycles | at least 999 | 1000 | make-signoff-2 (top bench, workload run) |
+| Sample overruns at 1.2288 Mcps | 0 | 0 at both levels | make-signoff-2 (workload runs) |
+| Placed cells over all levels | about 79,000 | 104,515 placed (4 x 16,383 + 38,983), 118,740 in the final layouts (4 x 18,385 + 45,200) | make-signoff-2 |
+| Starting utilization | 52% partition, 54% top | 52.3% (partition), 53.1% (top column) | make-signoff-2 |
+| Die aspect | 1.3:1 | 1.3000 (3,120.5 x 2,400.3 um); die area 1,346,650 um2 (partition) and 7,490,088 um2 (top) against 1,355,000 and 7,500,000 | make-signoff-2 |
+| Banned cells | 0 | 0 in both final netlists and GDS | make-signoff-2 |
+| Static IR drop | 3% per rail (2.0% partition, 1.0% top) | partition 0.072%, top 0.1065%, 0.179% added over the levels | make-signoff-2 |
+| Hold buffers | under 10% of cell area | partition 3.65%, top 4.46% | make-signoff-2 |
+| Routing, DRC, LVS | clean | partition: 0 router violations, DRC 0, LVS clean; top: 0 router violations, DRC 0, LVS clean (density not checked) | make-signoff-2 |
+| Scan chains | every chain shifts | both final netlists: all ten chains, 0 mismatches | make-signoff-2 |
+| Coverage | 90% lines and branches | partition 99.4% / 98.9%, top 98.1% / 96.0% | make-signoff-2 |
+| Mutants | 85% of 30, 70% of 20 | partition 30 / 30 and 18 / 20, top 28 / 30 and 18 / 20 | make-signoff-2 |
+| Clock balance between the levels | within 0.1 ns | partitions' registers -0.031 to +0.091 ns from the top's mean (slow), -0.006 to +0.044 ns (fast) | make-signoff-2 |
+| Fuse keep-out | no cells, no routing below TopMetal2 | 0 cells or shapes below TopMetal2, the row under it empty, abstract open there | make-signoff-2 |
+
+## Release 1.0
+
+Release 1.0 is commit `f671f18`, run `make-signoff-2`: `make release` from a clean clone of that commit, with the
+hand-off views (`make handoff`) and the integrator's read check in it. Verdicts: `SIGNOFF PASS carrier_demod: 29
+passed` and `SIGNOFF PASS demod_top: 30 passed`, both with `--release`; every project check and every check's test
+passed. Open in the release: the three rows of `signoff/pending` (placed cells against the estimate, the cell table's
+two syntheses, the partition's timing views against flat timing), and metal density, which the tool did not check.
+Commits after the release change only `runs/` and the documentation.
 
 ## Layout of the repository
 
@@ -89,7 +93,7 @@ The test command is `make test`, which `.ci/run` calls.
 | Command | What it does |
 |---|---|
 | `make test` | everything CI runs: views, banned-cell check self-test, model self-test, cases regenerated and compared, the exhaustive energy-sum test, `signoff run --only lock,design,bench` at both levels, `signoff run --early` at both levels, the partition through global placement with the flow and floorplan checks, the four-state check, and mutants with coverage at both levels |
-| `make signoff` | from an empty `build/`: both levels to GDS with their ECOs, `signoff run --record` at the partition and then at the top, and every project check (scan shift, four-state, flat timing with the clock balance, hold-buffer share, banned cells and floorplan targets, IR-drop share, stricter antenna deck, hand-off views and the integrator's read check, and each check's test on bad inputs), one result line each; steps that do not depend on each other run side by side in lanes of fixed thread counts (8 flow threads, 15 at most in all), so that a run repeats; it takes about five hours and runs outside CI |
+| `make signoff` | from an empty `build/`: both levels to GDS with their ECOs, `signoff run --record` at the partition and then at the top, and every project check (scan shift, four-state, flat timing with the clock balance, hold-buffer share, banned cells and floorplan targets, IR-drop share, stricter antenna deck, hand-off views and the integrator's read check, and each check's test on bad inputs), one result line each; steps that do not depend on each other run side by side in lanes of fixed thread counts (8 flow threads, 15 at most in all), so that a run repeats; it took 191 and 154 minutes (runs make-signoff-1 and make-signoff-2) and runs outside CI |
 | `make release` | `make signoff` with `signoff run --release` at both levels in place of `--record`: the release bars, and every figure compared with the committed `runs/signoff.csv` |
 | `make handoff`, `make integrator-check` | the hand-off views of both levels into `build/handoff` (GDS, abstract LEF, Liberty at three corners, netlists, SPEF at three corners, stand-alone SDC of each mode), and a fresh OpenROAD and OpenSTA session that reads them as the modem top would |
 | `make layout` | every layout result from the committed files: the partition through GDS, its routed ECO and three timing views (`carrier_demod-eco`), then the top through GDS and its routed ECO (`demod_top-eco`) |
