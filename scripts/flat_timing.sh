@@ -13,6 +13,7 @@ netlist_given=0
 netlist_from_odb=0
 estimate=0
 reuse=""
+ground_port_coupling=0
 modes="func shift"
 corners="slow_1p08V_125C fast_1p32V_m40C"
 margin=0
@@ -30,6 +31,7 @@ usage: scripts/flat_timing.sh [options]
   --netlist-from-odb      write both netlists from the databases, which a placed database needs
   --estimate              estimate the wires from placement instead of extracting them
   --reuse DIR             take the parasitics, and any netlists written from the databases, from an earlier run
+  --ground-port-coupling  ground the coupling at the partition's port nodes, which read_spef -path drops
   --modes LIST            modes ($modes)
   --corners LIST          corners ($corners)
   --margin NS             least slack that passes ($margin)
@@ -48,6 +50,7 @@ while [ $# -gt 0 ]; do
     --netlist-from-odb) netlist_from_odb=1; shift ;;
     --estimate) estimate=1; shift ;;
     --reuse) reuse=$2; shift 2 ;;
+    --ground-port-coupling) ground_port_coupling=1; shift ;;
     --modes) modes=$2; shift 2 ;;
     --corners) corners=$2; shift 2 ;;
     --margin) margin=$2; shift 2 ;;
@@ -211,6 +214,19 @@ EOF
   fi
 fi
 
+# Ground the coupling at the partition's port nodes. OpenSTA drops these capacitors when it reads the partition's
+# parasitics into an instance, and grounds every other coupling capacitor.
+carrier_spef_dir=$parasitics
+if [ "$ground_port_coupling" -eq 1 ]; then
+  carrier_spef_dir=$out/port_coupling
+  mkdir -p "$carrier_spef_dir"
+  for corner in $corners; do
+    need "$parasitics/carrier_$corner.spef"
+    python3 scripts/ground_port_coupling.py "$parasitics/carrier_$corner.spef" "$carrier_spef_dir/carrier_$corner.spef" \
+      || fail "the partition's parasitics at $corner could not be prepared"
+  done
+fi
+
 # Name the corner's Liberty files, the kit's SRAMs among them
 liberty() {
   local corner=$1 sram_corner=$1 macro
@@ -236,7 +252,7 @@ run() {
   echo "flat timing: timing $mode at $corner"
   FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_LIBERTY=$libraries FLAT_OUT=$work FLAT_MARGIN=$margin FLAT_BALANCE_LIMIT=$balance_limit \
     FLAT_TOP_NETLIST=$top_netlist FLAT_CARRIER_NETLIST=$carrier_netlist \
-    FLAT_TOP_SPEF=$parasitics/top_$corner.spef FLAT_CARRIER_SPEF=$parasitics/carrier_$corner.spef \
+    FLAT_TOP_SPEF=$parasitics/top_$corner.spef FLAT_CARRIER_SPEF=$carrier_spef_dir/carrier_$corner.spef \
     FLAT_INSTANCES="u_car0 u_car1 u_car2 u_car3" FLAT_SDC=constraints/demod_top.$mode.sdc \
     timeout 1800 sta -no_init -no_splash -threads 1 -exit scripts/flat_timing.tcl > "$log" 2>&1 || status=$?
   grep "^flat timing $mode $corner:" "$log" || true

@@ -14,9 +14,11 @@ HOLD_SHARE_TEST = $(BUILD)/hold_share_test
 .PHONY: flat-timing flat-timing-placed flat-timing-test hold-share-carrier hold-share-top hold-share-test
 
 # Both levels' final layouts, flat, in every mode at the slow and fast corners. The netlists are written from the
-# databases, since the flow's final netlist leaves out the antenna diodes that the parasitics name.
+# databases, since the flow's final netlist leaves out the antenna diodes that the parasitics name. The top's ECO
+# runs the same script without grounding the partition's port coupling, as release 1.0 did, so that its clock
+# balance input and its layout stay the same.
 flat-timing: views
-	bash scripts/flat_timing.sh --netlist-from-odb --out $(FLAT_TIMING_OUT) $(FLAT_TIMING_ARGS)
+	bash scripts/flat_timing.sh --netlist-from-odb --ground-port-coupling --out $(FLAT_TIMING_OUT) $(FLAT_TIMING_ARGS)
 
 # The placed databases with estimated wires. Before the clock tree their slack means little, but every other step runs.
 flat-timing-placed: views
