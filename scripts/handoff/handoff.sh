@@ -122,7 +122,7 @@ liberty() {
     echo -n " $sram/lib/${macro}_$(sram_corner "$corner").lib"
   done
   if [ "$level" = demod_top ]; then
-    echo -n " $out/carrier_demod_$corner.lib"
+    echo -n " $out/carrier_demod_${corner}_late.lib"
   fi
   echo
 }
@@ -204,7 +204,15 @@ $PYTHON_EXE scripts/handoff/check_lef.py --lef "$out/demod_top.lef" --abstract "
 cat "$logs/demod_top_lef.log"
 progress "the top's abstract written with the keep-out open"
 
-# Constraints, then timing models, one level after the other, since the top's model reads the partition's
+# Constraints, then the model pairs, one level after the other, since the top's constraints link the partition's
+# late model. The tables cover the clock-pin slews, data slews and output loads below (ns and pF).
+model_clock_slews="0.02 0.06 0.12 0.2 0.3 0.45 0.7"
+model_data_slews="0.01 0.05 0.12 0.25 0.45 0.7 1.0 1.4 2.0"
+model_loads="0.001 0.005 0.012 0.025 0.05 0.1 0.2 0.35 0.6"
+partitions="u_car0 u_car1 u_car2 u_car3"
+clock_driver() {
+  if [ "$1" = carrier_demod ]; then echo sg13g2_buf_8; else echo sg13g2_buf_2; fi
+}
 for level in $levels; do
   for mode in $modes; do
     throttle
@@ -230,24 +238,86 @@ for level in $levels; do
     started+=($!)
   done
 
-  # Write each model in a session with its corner alone, from the functional constraints without input drivers. A
-  # driver on the clock port would be counted into every arc. An input that is bounded only from its own pin, with
-  # clock latency ignored, is asynchronous and gets no arc, since the bound asks nothing outside the block.
-  grep -v '^set_driving_cell' "$out/$level.func.sdc" > "$logs/$level.model.sdc"
+  collect "the $level constraints did not read cleanly"
+
+  # Characterize the ports at each corner in a session of its own, from the final netlist and the corner's
+  # parasitics, the partitions' included. An input that is bounded only from its own pin, with clock latency
+  # ignored, is asynchronous and gets no arc, since the bound asks nothing outside the block.
+  cp "$out/$level.func.sdc" "$logs/$level.model.sdc"
   sed -n 's/^set_max_delay [^ ]* -ignore_clock_latency -from \[get_ports \([^]]*\)\] -to .*/\1/p' "$out/$level.func.sdc" \
     | sort -u | while read -r port; do
         printf '\n# Asynchronous input\nset_false_path -from [get_ports %s]\n' "$port"
       done >> "$logs/$level.model.sdc"
+  netlists=$out/$level.v
+  instance_spefs=""
+  if [ "$level" = demod_top ]; then
+    netlists+=" $out/carrier_demod.v"
+  fi
+  mkdir -p "$logs/spef"
   for corner in $corners; do
+    if [ "$level" = demod_top ]; then
+      python3 scripts/ground_port_coupling.py "$out/carrier_demod_$corner.spef" "$logs/spef/carrier_demod_$corner.spef" \
+        >> "$logs/${level}_load_spef.log" || fail "the partition's parasitics could not be prepared"
+      instance_spefs=""
+      for instance in $partitions; do
+        instance_spefs+=" $instance $logs/spef/carrier_demod_$corner.spef"
+      done
+    fi
+    load_spefs=""
+    for load in $model_loads; do
+      python3 scripts/handoff/load_spef.py "$out/${level}_$corner.spef" $load "$logs/spef/${level}_${corner}_$load.spef" \
+        >> "$logs/${level}_load_spef.log" || fail "the $level parasitics with output loads could not be written"
+      load_spefs+=" $load $logs/spef/${level}_${corner}_$load.spef"
+    done
+    # Split the top's sweep over two sessions a corner, since each of its passes times the whole block
+    parts="all"
+    if [ "$level" = demod_top ]; then
+      parts="0,1,2,3,4 5,6,7,8"
+    fi
+    part=0
+    for points in $parts; do
+      part=$((part + 1))
+      throttle
+      CHAR_DESIGN=$level CHAR_CORNER=$corner CHAR_OUT=$logs/${level}_$corner.ports.$part CHAR_POINTS="${points//,/ }" \
+        CHAR_LIBERTY="$(liberty carrier_demod $corner)" CHAR_NETLISTS="$netlists" CHAR_LOAD_SPEFS="$load_spefs" \
+        CHAR_INSTANCE_SPEFS="$instance_spefs" CHAR_SDC=$logs/$level.model.sdc CHAR_CLOCK_SLEWS="$model_clock_slews" \
+        CHAR_DATA_SLEWS="$model_data_slews" session ${level}_characterize_${corner}_$part sta \
+        scripts/handoff/characterize.tcl &
+      started+=($!)
+    done
+  done
+  collect "the $level ports could not be characterized"
+
+  for corner in $corners; do
+    cat "$logs/${level}_$corner.ports".* > "$logs/${level}_$corner.ports"
     throttle
-    HANDOFF_LIBERTY="$(liberty $level $corner)" HANDOFF_ODB=$(results $level)/6_final.odb \
-      HANDOFF_SPEF=$out/${level}_$corner.spef HANDOFF_MODEL_SDC=$logs/$level.model.sdc HANDOFF_CORNER=$corner \
-      HANDOFF_OUT_LIB=$out/${level}_$corner.lib session ${level}_model_$corner openroad scripts/handoff/model.tcl &
+    (
+      # Effective load of each timed input's net for a reference driver: the top's partition clock buffers on a
+      # partition's clock pin, and the constraints' driving cell everywhere else
+      {
+        awk -v driver=$(clock_driver $level) '$1 == "clock" {print $3, driver}' "$logs/${level}_$corner.ports" | sort -u
+        awk '$1 == "setup" || $1 == "hold" {print $2}' "$logs/${level}_$corner.ports" | sort -u | awk '{print $1, "sg13g2_buf_2"}'
+      } > "$logs/${level}_$corner.probe_ports"
+      python3 scripts/handoff/pin_probe.py --spef "$out/${level}_$corner.spef" --ports "$logs/${level}_$corner.probe_ports" \
+        --verilog "$logs/${level}_$corner.probe.v" --out-spef "$logs/${level}_$corner.probe.spef" \
+        > "$logs/${level}_probe_$corner.log" 2>&1 || { cat "$logs/${level}_probe_$corner.log"; exit 1; }
+      PROBE_LIBERTY="$(liberty $level $corner)" PROBE_VERILOG=$logs/${level}_$corner.probe.v \
+        PROBE_SPEF=$logs/${level}_$corner.probe.spef PROBE_SLEW=0.05 PROBE_OUT=$logs/${level}_$corner.effective \
+        session ${level}_probe_$corner sta scripts/handoff/pin_probe.tcl || exit 1
+      python3 scripts/handoff/write_model.py --measurements "$logs/${level}_$corner.ports" --design $level \
+        --effective "$logs/${level}_$corner.effective" --clock-driver $(clock_driver $level) --data-driver sg13g2_buf_2 \
+        --corner $corner --corner-name "$(full_corner $corner)" --scale "$(scale $corner)" --lef "$(abstract $level)" \
+        --cell-liberty "$views/sg13g2_stdcell_$(full_corner $corner).lib" --clock-slews "$model_clock_slews" \
+        --data-slews "$model_data_slews" --loads "$model_loads" --early "$out/${level}_${corner}_early.lib" \
+        --late "$out/${level}_${corner}_late.lib" > "$logs/${level}_model_$corner.log" 2>&1 \
+        || { cat "$logs/${level}_model_$corner.log"; exit 1; }
+    ) &
     started+=($!)
   done
-  collect "the $level constraints did not read cleanly, or its models could not be written"
+  collect "the $level models could not be written"
+  rm -rf "$logs/spef"
   for corner in $corners; do
-    need "$out/${level}_$corner.lib"
+    need "$out/${level}_${corner}_early.lib" "$out/${level}_${corner}_late.lib"
   done
   progress "$level constraints and models written"
 done
@@ -272,7 +342,8 @@ File                   Contents
 LEVEL.gds              final layout; demod_top's holds the four partitions and every SRAM
 LEVEL.lef              abstract, to read after the kit's technology LEF and the approved-cell LEF; demod_top's
                        leaves the fuse bank's keep-out open (see below)
-LEVEL_CORNER.lib       timing model of the functional mode, with the port arcs at that corner alone
+LEVEL_CORNER_early.lib early timing model of the functional mode at that corner (read with -min)
+LEVEL_CORNER_late.lib  late timing model of the functional mode at that corner (read with -max)
 LEVEL.v                netlist without supply pins, matching the SPEF (the fill is left out)
 LEVEL.pg.v             netlist with supply pins (the fill is left out)
 LEVEL_CORNER.spef      extracted parasitics
@@ -287,11 +358,17 @@ slow    slow_1p08V_125C    slow_1p08V_125C    capacitance x1.12 (maximum RC)
 typ     typ_1p20V_25C      typ_1p20V_25C      nominal
 fast    fast_1p32V_m40C    fast_1p32V_m55C    capacitance x0.88 (minimum RC)
 
-To time demod_top from its netlist, read the approved-cell and SRAM Liberty of the corner and
-carrier_demod_CORNER.lib, then demod_top.v, demod_top_CORNER.spef and an SDC of this folder. The SDCs' port budgets
-count from the clock arrival at a named register clock pin. The arcs of demod_top_CORNER.lib count from the
-block's clock pin instead. To apply a budget to the model, count it from the clock at the block's clock pin, adding
-the reference pin's arrival at that corner (reference_pins.txt) to an input delay and taking it from an output delay.
+Read each corner's two models as a pair: the early file as the minimum library and the late file as the
+maximum library (OpenSTA: read_liberty -min and -max). Clock-to-output arcs come from the shortest path in the
+early file and the longest in the late one, and are nominal, so derate cell delays by 0.95 early and 1.05 late as
+the block's constraints do. Setup and hold arcs already hold the block's own 5% derating, so derate no timing
+check. The arcs count from the block's clock pin. The SDCs' port budgets count from the clock arrival at a named
+register clock pin instead: to apply a budget to the model, add the reference pin's arrival at that corner
+(reference_pins.txt) to an input delay and take it from an output delay.
+
+To time demod_top from its netlist, read the approved-cell and SRAM Liberty of the corner, demod_top.v and
+carrier_demod.v, demod_top_CORNER.spef, and carrier_demod_CORNER.spef once for each of u_car0 to u_car3
+(read_spef -path), then an SDC of this folder.
 
 demod_top.lef obstructs the whole block on every layer it occupies (Metal1 to TopMetal2) except the fuse bank's
 keep-out, the north-east corner of 15% of the width by 20% of the height. There the abstract leaves the placement
