@@ -7,12 +7,13 @@ proc check {text} {
   puts "integrator check liberty $::corner: $text"
 }
 
-# Read the approved cells, whose buffer drives the inputs, and the block's model
+# Read the approved cells, whose buffer drives the inputs, and the block's model pair
 read_liberty $::env(INTEGRATOR_CELL_LIBERTY)
-read_liberty $::env(INTEGRATOR_BLOCK_LIBERTY)
+read_liberty -min $::env(INTEGRATOR_BLOCK_EARLY)
+read_liberty -max $::env(INTEGRATOR_BLOCK_LATE)
 read_verilog $::env(INTEGRATOR_WRAPPER)
 link_design demod_wrapper
-check "linked demod_wrapper to [file tail $::env(INTEGRATOR_BLOCK_LIBERTY)]"
+check "linked demod_wrapper to [file tail $::env(INTEGRATOR_BLOCK_EARLY)] and [file tail $::env(INTEGRATOR_BLOCK_LATE)]"
 
 # Read each clock's reference pin and its arrival at this corner
 set file [open $::env(INTEGRATOR_REFERENCES)]
@@ -41,7 +42,7 @@ if {![dict size $arrival]} {
 set file [open $::env(INTEGRATOR_SDC)]
 set lines [split [read $file] \n]
 close $file
-set adapted [list "# [file tail $::env(INTEGRATOR_SDC)] adapted to demod_wrapper at corner $corner"]
+set adapted [list "# [file tail $::env(INTEGRATOR_SDC)] adapted to demod_wrapper at corner $corner by scripts/integrator_liberty.tcl"]
 set moved 0
 set dropped 0
 set asynchronous {}
@@ -99,14 +100,20 @@ if {$findings ne ""} {
 check "check_setup is clean"
 check "worst slack setup [format %.3f [worst_slack -max]] ns, hold [format %.3f [worst_slack -min]] ns"
 
-# Write each port's worst slacks without derates, which the model leaves out
+# Write each port's slacks with the constraints' derates, under which the pair's arcs are read. A port that case
+# analysis holds constant has no arc.
 if {[info exists ::env(INTEGRATOR_SLACKS)]} {
-  unset_timing_derate
   set file [open $::env(INTEGRATOR_SLACKS) w]
+  puts $file "# port slacks of demod_wrapper on the model pair at corner $corner, written by scripts/integrator_liberty.tcl"
   foreach port [get_ports *] {
-    puts $file "[get_full_name $port] [get_property $port direction] [get_property $port slack_max] [get_property $port slack_min]"
+    set state [expr {[sta::pin_case_logic_value [sta::get_port_pin $port]] in {0 1} ? "constant" : "-"}]
+    set row [list [get_full_name $port] [get_property $port direction] $state]
+    foreach property {slack_max_rise slack_max_fall slack_min_rise slack_min_fall} {
+      lappend row [get_property $port $property]
+    }
+    puts $file [join $row]
   }
   close $file
-  check "port slacks without derates written"
+  check "port slacks written"
 }
 check PASS

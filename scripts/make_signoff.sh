@@ -7,7 +7,8 @@
 # repeats and uses at most 15 threads at once:
 #   phase 1  partition layout and ECO (8 threads)     | top synthesis (1), four-state check
 #   phase 2  top layout and ECO (8 threads)           | partition sign-off (-j 4), then its checks
-#   phase 3  top sign-off (-j 6), IR-drop share       | flat timing (4), top checks, hand-off (4), integrator check
+#   phase 3  top sign-off (-j 6), IR-drop share       | flat timing (4), top checks, hand-off (4), integrator check,
+#                                                     | comparison of the partition's models with flat timing (3)
 #                                                     | stricter antenna deck on the top's GDS (1)
 #   phase 4  the test of every project check on bad inputs
 # Each step prints one result line as it ends; the run exits non-zero when any step fails.
@@ -30,6 +31,8 @@ report() {
 }
 
 # Run one step, log it and report its result line. A sign-off step passes only on the verdict line SIGNOFF PASS.
+# A check passes on its exit status and quotes its last PASS or FAIL line. A build step, whose log holds the lines
+# of checks that it only reads, quotes its exit status.
 step() {
   local name=$1 verdict=$2
   shift 2
@@ -43,8 +46,11 @@ step() {
     # The verdict line reads "SIGNOFF PASS NAME: ..."; OPEN, PARTIAL, FAIL and ERROR fail the step
     case "$detail" in "SIGNOFF PASS "*) ;; *) status=1 ;; esac
     [ -n "$detail" ] || detail="no verdict line"
+  elif [ "$verdict" = build ]; then
+    detail="make exited with status $status"
   else
     detail=$(grep -E 'PASS|FAIL' "$log" | tail -n 1 | cut -c1-120)
+    [ -n "$detail" ] || detail="no PASS or FAIL line, exit status $status"
   fi
   if [ $status -eq 0 ]; then
     report "$name" PASS $(( ($(date +%s) - began) / 60 )) "$detail"
@@ -80,9 +86,9 @@ signoff_run() {
 # Phase 1: the partition's layout; the top's synthesis needs nothing of it
 step four-state make make $make_flags four-state &
 lane_four_state=$!
-step synth-demod_top make make $make_flags demod_top-synth &
+step synth-demod_top build make $make_flags demod_top-synth &
 lane_synth=$!
-step layout-carrier_demod make make $make_flags carrier_demod-eco
+step layout-carrier_demod build make $make_flags carrier_demod-eco
 carrier_layout=$?
 wait $lane_synth
 top_synth=$?
@@ -90,7 +96,7 @@ wait $lane_four_state
 
 # Phase 2: the top's layout beside the partition's sign-off and checks
 if [ $carrier_layout -eq 0 ] && [ $top_synth -eq 0 ]; then
-  step layout-demod_top make make $make_flags layout &
+  step layout-demod_top build make $make_flags layout &
 else
   { blocked layout-demod_top "the partition's layout or the top's synthesis"; false; } &
 fi
@@ -133,7 +139,7 @@ top_lane() {
 
 checks_lane() {
   if [ $top_layout -ne 0 ]; then
-    for name in flat-timing hold-share-top layout-checks-top scan-shift-top handoff integrator-check; do
+    for name in flat-timing hold-share-top layout-checks-top scan-shift-top handoff integrator-check compare-views; do
       blocked $name "the top's layout"
     done
     return 1
@@ -143,8 +149,14 @@ checks_lane() {
   step hold-share-top make make $make_flags hold-share-top || status=1
   step layout-checks-top make make $make_flags demod_top-layout-checks || status=1
   step scan-shift-top make make $make_flags scan-shift-top || status=1
-  step handoff make make $make_flags handoff || status=1
-  step integrator-check make make $make_flags integrator-check || status=1
+  if step handoff make make $make_flags handoff; then
+    step integrator-check make make $make_flags integrator-check || status=1
+    step compare-views make make $make_flags compare-views || status=1
+  else
+    status=1
+    blocked integrator-check "the hand-off"
+    blocked compare-views "the hand-off"
+  fi
   return $status
 }
 
@@ -165,7 +177,8 @@ lane_antenna=$!
 join $lane_top_signoff $lane_checks $lane_antenna
 
 # Phase 4: each project check on bad inputs, which must fail
-for check in banned-check scan-shift flat-timing hold-share ir-share antenna-strict handoff-check integrator-check; do
+for check in banned-check scan-shift flat-timing hold-share ir-share antenna-strict handoff-check integrator-check \
+  compare-views model-pair; do
   step $check-test make make $make_flags $check-test
 done
 
