@@ -270,7 +270,8 @@ File                                    Contents
 ======================================= ========================================================================
 ``LEVEL.gds``                           final layout; ``demod_top`` holds the four partitions and both SRAMs
 ``LEVEL.lef``                           abstract, to read after the kit's technology LEF and the approved-cell LEF
-``LEVEL_CORNER.lib``                    timing model of the functional mode, one session for each corner
+``LEVEL_CORNER_early.lib``              early timing model of the functional mode (read as the minimum library)
+``LEVEL_CORNER_late.lib``               late timing model of the functional mode (read as the maximum library)
 ``LEVEL.v``, ``LEVEL.pg.v``             netlist without and with supply pins, fill left out, antenna diodes kept
 ``LEVEL_CORNER.spef``                   extraction with the kit's rules, capacitance x1.12 at slow and x0.88 at fast
 ``LEVEL.func.sdc``, ``LEVEL.shift.sdc`` constraints of each mode, which source nothing
@@ -278,8 +279,10 @@ File                                    Contents
 ``restricted_views/``                   the restricted-library script and the banned-cell list
 ======================================= ========================================================================
 
-To time ``demod_top`` from its netlist, read the corner's approved-cell, SRAM and ``carrier_demod_CORNER.lib``
-Liberty, then ``demod_top.v``, ``demod_top_CORNER.spef`` and one of the SDC files.
+To time ``demod_top`` from its netlist, read the corner's approved-cell and SRAM Liberty, ``demod_top.v`` and
+``carrier_demod.v``, then ``demod_top_CORNER.spef`` and ``carrier_demod_CORNER.spef`` once for each partition
+instance (``read_spef -path u_car0`` to ``u_car3``), and one of the SDC files. This flat timing is what the block's
+hold across the partition boundary is signed off with.
 
 The abstract leaves the fuse bank's keep-out open. Its placement outline (an OVERLAP obstruction) and its
 obstructions on Metal1 to TopMetal1 cover the block less the keep-out, and on TopMetal2 it obstructs only the block's
@@ -300,17 +303,81 @@ the output delay.
 Timing models
 ~~~~~~~~~~~~~
 
-The models cover the functional mode, without OCV derates. ``scan_en`` and ``test_mode`` (held at 0), ``rst_demod_n``
-(asynchronous, bounded inside the block) and the three AHB inputs that nothing reads have no arcs. Setup and hold are
-single values, and clock-to-output has one table, also used for hold. ``make integrator-check`` times ``demod_top``
-from its own netlist, parasitics and SDC with the partitions' models and compares every port arc of the ``demod_top``
-model against it. On the layout of run top-eco-3 the largest difference was 0.200 ns at the slow corner (hold at
-``dec_ready``, the model optimistic) and 0.062 ns at the fast corner (hold at ``slot_strobe[0]``), with the SDC's
-``sg13g2_buf_2`` driving the clock pins. That driver gives a 0.66 ns edge at the slow corner (run top-eco-1), which
-the model, characterized with a sharp clock edge, does not see. With undriven clock pins the difference on the layout
-of run top-eco-1 fell from 0.195 ns to 0.080 ns at the slow corner and from 0.041 ns to 0.031 ns at the fast one. Drive the clock pins with
-a strong clock buffer, or allow 0.2 ns at the slow corner. Do not derate the whole model instance: a 5% cell derate
-on it gave -0.21 ns of output hold at the slow corner where the netlist meets hold.
+Each level has a pair of models at each corner, ``LEVEL_CORNER_early.lib`` and ``LEVEL_CORNER_late.lib``, with the
+cell ``LEVEL`` in libraries of the same names. Both files hold the same pins and arcs. Read them as one corner's
+minimum and maximum library, so that min analysis (hold) takes the early file and max analysis (setup) the late one:
+
+=========== ===========================================================================================
+Reader      Commands for one corner
+=========== ===========================================================================================
+OpenSTA     ``read_liberty -min demod_top_slow_early.lib`` and ``read_liberty -max demod_top_slow_late.lib``
+            with the corner's cell libraries; or read both files, link, and then
+            ``define_scene slow -mode [sta::cmd_mode_name] -liberty_min demod_top_slow_early.lib
+            -liberty_max demod_top_slow_late.lib`` before ``read_sdc``
+OpenROAD    either form, after ``read_lef`` of the kit's technology LEF and ``demod_top.lef``
+=========== ===========================================================================================
+
+With ``define_scene``, read the constraints after the scene is defined: in OpenSTA 3.1, loads that were set before
+it were lost.
+
+``make model-pair-test`` reads a pair in each of these ways and checks that min analysis takes the early
+clock-to-output arcs, and it fails when the early file is replaced by the late one.
+
+The pair is characterized in the functional mode from the final netlists and the corner's parasitics, the
+partitions' included (``scripts/handoff/characterize.tcl``, tables written by ``scripts/handoff/write_model.py``):
+
+- Clock-to-output arcs come from the shortest path in the early file and the longest in the late one, in tables of
+  clock-pin slew (0.02 to 0.7 ns) and output load (0.001 to 0.6 pF).
+- Setup and hold arcs are tables of clock-pin slew and data slew (0.01 to 2.0 ns). The largest data slew that the
+  top presents to a partition input in flat timing is 0.78 ns at the fast corner and 1.18 ns at the typical corner
+  (run views-1).
+- The capacitance of a timed input is the effective load that its net inside the block presents to a
+  ``sg13g2_buf_2`` with a 0.05 ns input edge (on the partition's clock pin, the top's ``sg13g2_buf_8``), the least
+  of rise and fall in the early file and the largest in the late one. On a clock pin the net's wire shields much of
+  its total (``clk_demod`` of ``demod_top``: 0.186 pF effective at the slow corner).
+
+Drive each clock pin so that its slew stays within the tables' 0.02 to 0.7 ns. The accuracy below was measured with
+an ``sg13g2_buf_2`` on each of the block's clock pins, which gives 0.57 to 0.59 ns there at the slow corner, and with
+the top's own ``sg13g2_buf_8`` clock buffers on the partitions' clock pins.
+
+The derating is counted once, as follows. Your constraints must derate cell delays by 0.95 early and 1.05 late
+(``set_timing_derate -early -cell_delay 0.95``, ``-late -cell_delay 1.05``) and must not derate timing checks
+(``-cell_check``). The clock-to-output arcs are nominal and take that derate in your session. The setup and hold
+arcs hold the block's own 5% derating, which is late data and early capture clock for setup and the reverse for
+hold, and so must not be derated again. ``make compare-views`` and ``make integrator-check`` read the models by
+exactly this rule.
+
+``scan_en`` and ``test_mode`` (held at 0), ``rst_demod_n`` (asynchronous, bounded inside the block) and the AHB inputs
+that nothing reads have no arcs. The shift mode and the clock's falling edge are not modeled.
+
+The pair's accuracy is measured against flat timing, as slack of the model less slack of the netlists with their
+parasitics, at every arc and every corner. ``make compare-views`` does it for the partition's pair inside
+``demod_top`` and ``make integrator-check`` for the top's pair in a wrapper that drives every input with a
+``sg13g2_buf_2``. Both accept differences from -0.100 ns to +0.010 ns. An optimistic arc can hide a miss in the
+modem top, so the model may be at most 10 ps optimistic. A pessimistic arc costs only margin, so it may be 100 ps
+pessimistic, about 1% of the ``clk_demod`` period. In run models-1, on the layouts of release 1.0, neither pair met
+the optimistic bound:
+
+======= ============================== ==============================
+Corner  ``carrier_demod`` in the top   ``demod_top`` in the wrapper
+======= ============================== ==============================
+slow    -0.035 to +0.035 ns            -0.038 to +0.029 ns
+typ     -0.029 to +0.029 ns            -0.037 to +0.024 ns
+fast    -0.043 to +0.043 ns            -0.027 to +0.022 ns
+======= ============================== ==============================
+
+The error is a clock offset. The characterization drives the clock pin with an ideal edge, so the model's clock
+arrives 0.01 to 0.03 ns early: its hold and late clock-to-output arcs read optimistic by about that much, and its
+setup and early clock-to-output arcs pessimistic. Until that is fixed, the models need a waiver: add 0.045 ns to
+their hold requirements and to their late clock-to-output, or time the block flat from its netlists and parasitics,
+as its own sign-off does across the partition boundary.
+
+Fill and density
+~~~~~~~~~~~~~~~~
+
+Neither level carries metal fill, and the kit's density rules were not run on either layout. The sign-off tool
+does not check density. Fill the block with the modem top, and keep any fill below TopMetal2 out of the fuse
+bank's keep-out.
 
 Restricted cell library
 -----------------------

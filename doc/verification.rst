@@ -38,9 +38,10 @@ before the next slot's ``sb_slot_ready`` pulse, so that the partition takes it i
 that slot, and fails if the pulse comes in any other cycle. The ``STATUS`` reads that follow every change of
 ownership show both the release and the new slot. In every ``+case`` run but the workload run, each cycle without a
 slot read reads the SRAM being written at a random address. Between 512 and 1,855 of these reads meet a write in one
-run, and every slot read later must still match the model. The workload run leaves these reads out, since its activity
-gives the power figure and stands for the top's reader, which reads a slot only once it is announced; with them, the
-partition's power at the typical corner was 18.65 mW, 8.92 mW of it in the SRAMs (run make-signoff-1).
+run, and every slot read later must still match the model. The workload run leaves these reads out, because its
+activity gives the power figure and stands for the top's reader, which reads a slot only once it is announced. Its
+activity gives the partition 9.304 mW at the typical corner (run make-signoff-2). With these reads in the workload
+run the partition read 18.65 mW, 8.92 mW of it in the SRAMs (run make-signoff-1).
 
 In ``+test=reset`` fingers 4 and 5 share a delay, so they track alike. The bench reads ``FINGER`` 4 in every cycle
 around the first pilot update to find the cycle of its step, and half a slot later writes it in the cycle of the
@@ -122,11 +123,18 @@ Check                          What it does
 ``make antenna-strict-LEVEL``  runs the kit's antenna deck, made stricter about protection diodes, on a final GDS and
                                fails on any ratio above 220; ``antenna-strict-test`` feeds it bad marker files
 ``make integrator-check``      reads the hand-off views in fresh OpenROAD and OpenSTA sessions as the modem top would
-                               and compares the top's timing model with its netlist; ``integrator-check-test`` and
-                               ``handoff-check-test`` require failures on a LEF without a pin, a missing port, a closed
-                               keep-out and a misplaced reference pin
-``make compare-views``         compares the partition's timing views with flat timing arc by arc at three corners
-                               (fails, run views-1)
+                               and compares the slack of every port arc of the top's model pair with the top timed
+                               from its netlists and parasitics, within -0.100 to +0.010 ns; ``integrator-check-test``
+                               and ``handoff-check-test`` require failures on an arc moved 0.02 ns to the optimistic
+                               side, a LEF without a pin, a missing port, a closed keep-out and a misplaced reference
+                               pin
+``make compare-views``         compares the slack of every arc of the partition's model pair at all four instances,
+                               and of every top endpoint whose worst path crosses a partition pin, with flat timing at
+                               three corners, within the same bounds; ``compare-views-test`` requires failures without
+                               the early file's arcs, on one arc moved 0.02 ns and without a file
+``make model-pair-test``       requires OpenSTA and OpenROAD, with ``read_liberty -min/-max`` and with ``define_scene``,
+                               to take a pair's early clock-to-output arcs for minimum analysis, and each to fail when
+                               the early file is a copy of the late one
 ============================== =========================================================================================
 
 The exhaustive energy test was seen to fail with the sign's correction moved one weight up (81,920 mismatches in

@@ -9,7 +9,8 @@ repaired slack, since its layout was replaced before a stage report. Run flat-1 
 run views-1 compares the partition's views with flat timing. Run make-signoff-1 is ``make release`` from a clean clone:
 both levels rebuilt from their sources to GDS, their sign-off runs and every project check; its rows give the
 sign-off figures, and its layouts equal those of runs carrier-eco-1 and top-eco-3. Run make-signoff-2 is the closing
-run and release 1.0: ``make release`` from a clean clone of commit ``f671f18``, with every step passed.
+run and release 1.0: ``make release`` from a clean clone of commit ``f671f18``, with every step passed. Run models-1
+builds the hand-off's model pairs on the layouts of release 1.0 and compares them with flat timing and the netlist.
 
 ================ ============= ========= ======== ======== ========= ======== ======= ========== ==========
 Run              Level         Stage     WNS (ns) TNS (ns) Hold (ns) Overflow DRC     Area (um2) Cells

@@ -22,9 +22,13 @@ balance, hold share, banned cells and floorplan targets, IR-drop share, stricter
 integrator check, and each check's test on bad inputs). The run before it, `make-signoff-1` on commit `67b17b6`, gave
 the same verdicts and layouts, but five of its steps were marked FAIL (a driver that misread the verdict lines, power
 compared with a record from before a partition bench change, and a stale bad input in a test); its record gives the
-causes and fixes. Open: the project's checks that still fail stand in `signoff/pending` with their figures: the
-placed-cell count against the estimate, the cell table's hierarchical synthesis against the flat one, and the
-partition's timing views against flat timing. The tool did not check metal density at either level.
+causes and fixes. The hand-off's early and late timing models with their checks (run models-1) follow release 1.0
+and wait for their release run. Open: the project's
+checks that still fail stand in `signoff/pending` with their figures: the placed-cell count against the estimate,
+the cell table's hierarchical synthesis against the flat one, and the partition's and the top's model pairs, which
+are up to 0.043 ns optimistic against flat timing where 0.010 ns is allowed, so the hand-off still needs a waiver
+for them. Flat timing over both levels is the hold sign-off across the partition boundary. The tool did not check
+metal density at either level.
 
 **RTL freeze.** The RTL is frozen at commit `e2bffc5` ("Select each bank's input vector from a local register"). After it, an RTL change needs a reason from a report, a
 review or a failing test, named in its commit.
@@ -93,15 +97,16 @@ The test command is `make test`, which `.ci/run` calls.
 | Command | What it does |
 |---|---|
 | `make test` | everything CI runs: views, banned-cell check self-test, model self-test, cases regenerated and compared, the exhaustive energy-sum test, `signoff run --only lock,design,bench` at both levels, `signoff run --early` at both levels, the partition through global placement with the flow and floorplan checks, the four-state check, and mutants with coverage at both levels |
-| `make signoff` | from an empty `build/`: both levels to GDS with their ECOs, `signoff run --record` at the partition and then at the top, and every project check (scan shift, four-state, flat timing with the clock balance, hold-buffer share, banned cells and floorplan targets, IR-drop share, stricter antenna deck, hand-off views and the integrator's read check, and each check's test on bad inputs), one result line each; steps that do not depend on each other run side by side in lanes of fixed thread counts (8 flow threads, 15 at most in all), so that a run repeats; it took 191 and 154 minutes (runs make-signoff-1 and make-signoff-2) and runs outside CI |
+| `make signoff` | from an empty `build/`: both levels to GDS with their ECOs, `signoff run --record` at the partition and then at the top, and every project check (scan shift, four-state, flat timing with the clock balance, hold-buffer share, banned cells and floorplan targets, IR-drop share, stricter antenna deck, hand-off views with the integrator's read check and the comparison of the partition's models with flat timing, and each check's test on bad inputs), one result line each; steps that do not depend on each other run side by side in lanes of fixed thread counts (8 flow threads, 15 at most in all), so that a run repeats; it took 191 and 154 minutes (runs make-signoff-1 and make-signoff-2) and runs outside CI |
 | `make release` | `make signoff` with `signoff run --release` at both levels in place of `--record`: the release bars, and every figure compared with the committed `runs/signoff.csv` |
-| `make handoff`, `make integrator-check` | the hand-off views of both levels into `build/handoff` (GDS, abstract LEF, Liberty at three corners, netlists, SPEF at three corners, stand-alone SDC of each mode), and a fresh OpenROAD and OpenSTA session that reads them as the modem top would |
+| `make handoff`, `make integrator-check` | the hand-off views of both levels into `build/handoff` (GDS, abstract LEF, an early and a late timing model at each of three corners, netlists, SPEF at three corners, stand-alone SDC of each mode), and fresh OpenROAD and OpenSTA sessions that read them as the modem top would and compare the `demod_top` model pair's port arcs with the block timed from its netlists and parasitics, within -0.100 to +0.010 ns of slack |
+| `make compare-views`, `make model-pair-test` | the partition's model pair against flat timing, arc by arc at every pin of all four instances and at every top endpoint whose worst path crosses a partition pin, at three corners and within the same bounds; and each named reader (OpenSTA and OpenROAD, with `read_liberty -min/-max` and with `define_scene`) checked to take a pair's early arcs for minimum analysis |
 | `make layout` | every layout result from the committed files: the partition through GDS, its routed ECO and three timing views (`carrier_demod-eco`), then the top through GDS and its routed ECO (`demod_top-eco`) |
 | `make carrier_demod-final`, `make carrier_demod-eco`, `make demod_top-final` | single levels and stages: the partition to GDS, its ECO variant with its views (one corner a session), the top to GDS before its ECO |
 | `make carrier_demod-layout-checks`, `make demod_top-layout-checks` | banned cells in the final netlist and GDS, floorplan, keep-out, pin, channel, layer and scan targets on the final layout |
 | `make scan-shift`, `make flat-timing`, `make hold-share-carrier`, `make hold-share-top` | scan-shift simulation of every chain, flat timing of both levels, hold-buffer share |
 | `make ir-share`, `make antenna-strict-carrier`, `make antenna-strict-top`, `make cell-table` | IR drop of both levels added against the 3% rail budget, the kit's antenna deck made stricter on each final GDS, the cells by unit of the specification |
-| `make scan-shift-test`, `make flat-timing-test`, `make hold-share-test`, `make ir-share-test`, `make antenna-strict-test`, `make handoff-check-test`, `make integrator-check-test` | each of those checks on bad inputs, which must fail |
+| `make scan-shift-test`, `make flat-timing-test`, `make hold-share-test`, `make ir-share-test`, `make antenna-strict-test`, `make handoff-check-test`, `make integrator-check-test`, `make compare-views-test` | each of those checks on bad inputs, which must fail |
 | `signoff run signoff/carrier_demod.toml`, then `signoff run signoff/demod_top.toml` | whole sign-off, partition first |
 | `make bench`, `make mutants`, `make early`, `make four-state`, `make energy-sum-test` | single steps |
 
