@@ -356,7 +356,7 @@ parasitics, at every arc and every corner. ``make compare-views`` does it for th
 ``sg13g2_buf_2``. Both accept differences from -0.100 ns to +0.010 ns. An optimistic arc can hide a miss in the
 modem top, so the model may be at most 10 ps optimistic. A pessimistic arc costs only margin, so it may be 100 ps
 pessimistic, about 1% of the ``clk_demod`` period. In run models-1, on the layouts of release 1.0, neither pair met
-the optimistic bound:
+the optimistic bound, and the release run of release 1.1 (make-signoff-4) gave the same figures:
 
 ======= ============================== ==============================
 Corner  ``carrier_demod`` in the top   ``demod_top`` in the wrapper

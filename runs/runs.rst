@@ -11,6 +11,7 @@ both levels rebuilt from their sources to GDS, their sign-off runs and every pro
 sign-off figures, and its layouts equal those of runs carrier-eco-1 and top-eco-3. Run make-signoff-2 is the closing
 run and release 1.0: ``make release`` from a clean clone of commit ``f671f18``, with every step passed. Run models-1
 builds the hand-off's model pairs on the layouts of release 1.0 and compares them with flat timing and the netlist.
+Run make-signoff-4 is release 1.1: ``make release`` from a clean clone of commit ``2eeb12d``.
 
 ================ ============= ========= ======== ======== ========= ======== ======= ========== ==========
 Run              Level         Stage     WNS (ns) TNS (ns) Hold (ns) Overflow DRC     Area (um2) Cells
@@ -43,4 +44,6 @@ make-signoff-1   carrier_demod sign-off  +0.481   0.000    +0.051    0        0 
 make-signoff-1   demod_top     sign-off  +0.217   0.000    +0.069    0        0       802,725    45,200
 make-signoff-2   carrier_demod sign-off  +0.481   0.000    +0.051    0        0       387,741    18,385
 make-signoff-2   demod_top     sign-off  +0.217   0.000    +0.069    0        0       802,725    45,200
+make-signoff-4   carrier_demod sign-off  +0.481   0.000    +0.051    0        0       387,741    18,385
+make-signoff-4   demod_top     sign-off  +0.217   0.000    +0.069    0        0       802,725    45,200
 ================ ============= ========= ======== ======== ========= ======== ======= ========== ==========

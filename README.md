@@ -22,8 +22,9 @@ balance, hold share, banned cells and floorplan targets, IR-drop share, stricter
 integrator check, and each check's test on bad inputs). The run before it, `make-signoff-1` on commit `67b17b6`, gave
 the same verdicts and layouts, but five of its steps were marked FAIL (a driver that misread the verdict lines, power
 compared with a record from before a partition bench change, and a stale bad input in a test); its record gives the
-causes and fixes. The hand-off's early and late timing models with their checks (run models-1) follow release 1.0
-and wait for their release run. Open: the project's
+causes and fixes. Run `make-signoff-4` (release 1.1, commit `2eeb12d`) rebuilt the same layouts, gave SIGNOFF PASS
+at both levels with the release bars again and adds the hand-off's early and late timing models with their checks.
+Open: the project's
 checks that still fail stand in `signoff/pending` with their figures: the placed-cell count against the estimate,
 the cell table's hierarchical synthesis against the flat one, and the partition's and the top's model pairs, which
 are up to 0.043 ns optimistic against flat timing where 0.010 ns is allowed, so the hand-off still needs a waiver
@@ -66,6 +67,23 @@ passed` and `SIGNOFF PASS demod_top: 30 passed`, both with `--release`; every pr
 passed. Open in the release: the three rows of `signoff/pending` (placed cells against the estimate, the cell table's
 two syntheses, the partition's timing views against flat timing), and metal density, which the tool did not check.
 Commits after the release change only `runs/` and the documentation.
+
+## Release 1.1
+
+Release 1.1 is commit `2eeb12d`, run `make-signoff-4`: `make release` from a clean clone of that commit. It adds to
+release 1.0 an early and a late timing model of each level at each corner (`LEVEL_CORNER_early.lib`,
+`LEVEL_CORNER_late.lib`), characterized from the final netlists and scaled parasitics with the derating rule written
+in each file and in the integration notes; `make compare-views` and `make integrator-check`, which hold every arc of
+the partition's and the top's pair to -0.100 to +0.010 ns of slack against flat timing; `make model-pair-test` for
+the readers named in the notes; and flat timing that grounds the partition's port coupling, which OpenSTA drops in a
+hierarchical read. Its layouts equal release 1.0's: final netlists, DEF and SPEF of both levels, and the partition's
+flow views, compared with a rebuild of commit `f671f18` on the same machine. Its `make release` gave `SIGNOFF PASS
+carrier_demod: 29 passed` and `SIGNOFF PASS demod_top: 30 passed` with every figure within the record of release
+1.0, and passed every project check but `integrator-check`, `compare-views` and their tests. Open: both model pairs
+are up to 0.043 ns optimistic (`compare_views` and `integrator_check` in `signoff/pending`), so the hand-off still
+needs a waiver of 0.045 ns on hold and late clock-to-output, which the integration notes give; and the two rows kept
+from release 1.0 (placed cells, cell table). Flat timing over both levels stays the hold sign-off across the
+partition boundary. Release 1.0 stays buildable at commit `f671f18`.
 
 ## Layout of the repository
 
