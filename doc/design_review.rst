@@ -42,7 +42,7 @@ plan of work but has no result yet.
      - Choosing the next pair only after the compare leaves bank cycles empty, about 57% use with 64-chip covers.
      - medium
      - Reads are issued from a pending list without waiting, and a detection flushes that carrier's reads in flight.
-     - ``FIGURE wht_per_kcycle`` of the top bench run ``workload`` (goal at least 999)
+     - ``FIGURE wht_per_kcycle`` of the top bench run ``workload`` (goal at least 1,000)
      - 1000 transforms per 1,000 cycles (goal met)
    * - DR-5
      - Trailing the newest sample by the full 512 entries reads overwritten and unwritten entries.

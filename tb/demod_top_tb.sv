@@ -1141,7 +1141,7 @@ module demod_top_tb;
       if (perf_count > perf_length + 1) begin
         fail($sformatf("PERF_COUNT %0d exceeds two banks at one transform every other cycle", perf_count));
       end
-      if (rate < 999.0) $display("note: wht_per_kcycle %0.1f is below the goal of 999", rate);
+      if (rate < 1000.0) $display("note: wht_per_kcycle %0.1f is below the goal of 1,000", rate);
       restart_perf_window();
       change_settings_in_slot();
     end

@@ -44,7 +44,7 @@ with 5% OCV; hold is at the fast corner, 1.32 V, -40 C.
 | Demod clock | 117.96 MHz (8.477 ns) | partition: setup +0.481 ns; top: +0.217 ns; flat over both levels: +0.005 ns | make-signoff-2 |
 | Hold | 0 | partition: +0.051 ns at the fast corner; top: +0.069 ns; flat over both levels: +0.024 ns | make-signoff-2 |
 | Partition clock insertion | 3.0 ns at slow | 1.86 ns mean, 0.28 ns skew (SRAMs 0.37 to 0.57 ns early in runs carrier-eco-1 and signoff-3, on the same layout) | make-signoff-2 |
-| Transforms of both banks per 1,000 cycles | at least 999 | 1000 | make-signoff-2 (top bench, workload run) |
+| Transforms of both banks per 1,000 cycles | at least 1,000 | 1000 | make-signoff-2 (top bench, workload run) |
 | Sample overruns at 1.2288 Mcps | 0 | 0 at both levels | make-signoff-2 (workload runs) |
 | Placed cells over all levels | about 79,000 | 104,515 placed (4 x 16,383 + 38,983), 118,740 in the final layouts (4 x 18,385 + 45,200) | make-signoff-2 |
 | Starting utilization | 52% partition, 54% top | 52.3% (partition), 53.1% (top column) | make-signoff-2 |
