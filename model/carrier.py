@@ -13,7 +13,7 @@ PILOT_END_CHIPS = (559, 1583)
 
 PN_PERIOD = 32768
 PN_TAPS_I = (0, 5, 7, 8, 9, 13)
-PN_TAPS_Q = (0, 3, 4, 5, 9, 10, 11, 12)
+PN_TAPS_Q = (0, 3, 4, 5, 6, 10, 11, 12)
 PN_HOLD_STATE = 0x4000
 
 # register word addresses

@@ -68,17 +68,32 @@ def test_pn_period_rejects_wrong_taps():
     expect_failure(check_pn_period, (0, 1, 7, 8, 9, 13))
 
 
+def check_pn_recurrence(taps, exponents):
+    # lags of the recurrence from the polynomial's inner terms
+    lags = [15 - exponent for exponent in exponents if 0 < exponent < 15]
+    bits = pn_bits(taps, 1, PN_PERIOD)
+    held = next(n for n in range(PN_PERIOD) if bits[n:n + 15] == [0] * 15)
+    sequence = bits[:held] + bits[held + 1:]
+    for n in range(15, len(sequence)):
+        value = sequence[n - 15]
+        for lag in lags:
+            value ^= sequence[n - lag]
+        expect(value == sequence[n], "recurrence broken at chip %d" % n)
+
+
+# exponents of the air interface's short-PN polynomials
+PN_POLYNOMIAL_I = (15, 13, 9, 8, 7, 5, 0)
+PN_POLYNOMIAL_Q = (15, 12, 11, 10, 6, 5, 4, 3, 0)
+
+
 def test_pn_recurrence():
     # every chip follows the air-interface recurrences, except the inserted zero
-    for taps, lags in ((PN_TAPS_I, (10, 8, 7, 6, 2)), (PN_TAPS_Q, (12, 11, 10, 6, 5, 4, 3))):
-        bits = pn_bits(taps, 1, PN_PERIOD)
-        held = next(n for n in range(PN_PERIOD) if bits[n:n + 15] == [0] * 15)
-        sequence = bits[:held] + bits[held + 1:]
-        for n in range(15, len(sequence)):
-            value = sequence[n - 15]
-            for lag in lags:
-                value ^= sequence[n - lag]
-            expect(value == sequence[n], "recurrence broken at chip %d" % n)
+    check_pn_recurrence(PN_TAPS_I, PN_POLYNOMIAL_I)
+    check_pn_recurrence(PN_TAPS_Q, PN_POLYNOMIAL_Q)
+
+
+def test_pn_recurrence_rejects_reciprocal():
+    expect_failure(check_pn_recurrence, (0, 3, 4, 5, 9, 10, 11, 12), PN_POLYNOMIAL_Q)
 
 
 # Walsh-Hadamard transform and covers

@@ -311,7 +311,7 @@ module finger_engine
   );
 
   pn_generator #(
-    .TAPS (15'h1E39)
+    .TAPS (15'h1C79)
   ) u_pn_q (
     .clk      (clk),
     .rst_n    (rst_n),
