@@ -491,11 +491,24 @@ module demod_top
   // vector), within the bound of 12, unless a detection or a drop has flushed its carrier in the meantime.
   localparam int FIRST_WORD_LATENCY = 10;
 
+  // count the cycles since reset, so that reads issued before it are left out
+  // A reset can be shorter than the look-back, and it flushes the reads in flight.
+  logic [3:0] cycles_since_reset;
+
+  always_ff @(posedge clk_demod or negedge rst_n) begin
+    if (!rst_n) begin
+      cycles_since_reset <= 4'd0;
+    end else if (cycles_since_reset != 4'd15) begin
+      cycles_since_reset <= cycles_since_reset + 4'd1;
+    end
+  end
+
   /* verilator lint_off SYNCASYNCNET */
   for (genvar c = 0; c < 4; c++) begin : g_read_bound
     for (genvar w = 0; w < 4; w++) begin : g_word
       a_read_to_energy_within_12: assert property (@(posedge clk_demod) disable iff (!rst_n)
-        !$past(sb_rd_en[c] && !issue_tag[c].decover && (sb_rd_addr[c][1:0] == 2'(w)), FIRST_WORD_LATENCY - w)
+        (cycles_since_reset < 4'(FIRST_WORD_LATENCY - w))
+        || !$past(sb_rd_en[c] && !issue_tag[c].decover && (sb_rd_addr[c][1:0] == 2'(w)), FIRST_WORD_LATENCY - w)
         || (energy_valid && (energy_tag.carrier == 2'(c))
              && (energy_tag.entry == $past(issue_tag[c].entry, FIRST_WORD_LATENCY - w))
              && (energy_tag.vector == $past(issue_tag[c].vector, FIRST_WORD_LATENCY - w)))
