@@ -23,7 +23,14 @@ Clock           Frequency   Period     Setup uncertainty Hold uncertainty  Mean 
 =============== =========== ========== ================= ================= ================================
 
 Drive the two clocks from unrelated sources. Every crossing between them has its own synchronizer inside the block,
-so they need no phase or frequency relation. The block uses rising edges only and is timed with a 50% duty cycle.
+so they need no phase relation, but ``clk_fab`` must lie between 59 and about 98 MHz. The block toggles two interrupt
+events of one kind at least four ``clk_demod`` cycles (33.9 ns) apart and expects ``clk_fab`` to sample each level
+twice. Below 59 MHz both toggles can fall between two ``clk_fab`` edges, and neither sets its ``IRQ_STATUS`` bit.
+Above about 98 MHz (a period of 1.2 ``clk_demod`` periods), a one-cycle ``rst_fab_n`` during a register access,
+followed at once by a new transfer, can leave ``ahb_hreadyout`` low for good. The demod side takes a new request only
+after it has seen the request low while no access is busy, and the old access stays busy for up to five ``clk_demod``
+cycles, which is longer than the low window at such a ``clk_fab``. The required 75 MHz lies inside the range. The
+block uses rising edges only and is timed with a 50% duty cycle.
 Your clock jitter must fit inside the uncertainty above, which the block was closed with. Every input, the clocks
 included, is timed as driven by an ``sg13g2_buf_2``, and every output as loaded with 10 fF.
 

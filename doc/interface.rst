@@ -60,7 +60,9 @@ Case                                Outcome                                     
 before the first PN-period strobe   the partition does not combine and announces no slot                       ``+case=pn_period``
 strobe on time (after chip 2047)    new slot, no count                                                         ``+case=basic``
 strobe early (before chip 2047)     the unfinished slot is discarded, ``STROBE_EARLY`` counts one, new slot    ``+case=strobes``
-strobe late or missing              a new slot starts after chip 2047 anyway, ``STROBE_MISSING`` counts one    ``+case=strobes``
+strobe missing                      a new slot starts after chip 2047 anyway, ``STROBE_MISSING`` counts one    ``+case=strobes``
+strobe late                         as missing, and when it comes, the slot started without it is discarded    none
+                                    and ``STROBE_EARLY`` counts one
 two strobes before the first is     the later one is used                                                      ``+case=strobes``
 reached
 =================================== ========================================================================== ===================
@@ -120,10 +122,18 @@ new request.
 Case                                             Outcome                                                     Run
 ================================================ =========================================================== =====================
 transfer with ``ahb_hsize`` other than word      two-cycle ERROR response, nothing written                   ``+test=ahb_map``
-any transfer while the demod domain is in reset  two-cycle ERROR response at once, also in the first         ``+test=ahb_reset``,
-                                                 ``clk_fab`` cycle after ``rst_demod_n`` rises               ``+test=stall``
+any transfer while the demod domain is in reset  two-cycle ERROR response at once, from the second           ``+test=ahb_reset``,
+                                                 ``clk_fab`` edge after ``rst_demod_n`` asserts, also in     ``+test=stall``
+                                                 the first ``clk_fab`` cycle after ``rst_demod_n`` rises
+transfer taken at the first ``clk_fab`` edge     ``IRQ_STATUS`` and ``IRQ_ENABLE`` are served with OKAY      none
+after ``rst_demod_n`` asserts                    (a W1C clears its bits). Any other register gets one
+                                                 wait state and then the two-cycle ERROR response.
 demod reset asserts while an access is pending   the request is dropped and the data phase ends with ERROR   ``+test=ahb_reset``,
                                                                                                              ``+test=stall``
+demod reset asserts while the acknowledge of a   the data phase ends with OKAY at the second ``clk_fab``     none
+pending access is crossing, and the fabric side  edge after the assertion, a read with the word read
+sees it at the first ``clk_fab`` edge after the  before the reset
+assertion
 ``rst_fab_n`` asserts while an access is pending the access either completes in the demod domain with its    ``+test=ahb_reset``,
                                                  own address and data, or is dropped; it never writes other  ``+test=workload``
                                                  data
@@ -158,7 +168,7 @@ Address        Name                Type Reset Function
 ============== =================== ==== ===== ======================================================================
 0x000          ``ID``              RO   -     ``32'h4445_4D01``
 0x004          ``CTRL``            RW   0     [0] ``RUN``: test hypotheses on announced slots
-0x008          ``IRQ_STATUS``      W1C  0     [3:0] partition event of carrier C, [7:4] detection, [11:8] drop
+0x008          ``IRQ_STATUS``      W1C  0     [3:0] ``SMP_OVERRUNS``, ``LATE_RELEASES``, ``STROBE_EARLY`` or ``STROBE_MISSING`` of carrier C counted, [7:4] detection, [11:8] drop
 0x00C          ``IRQ_ENABLE``      RW   0     mask of ``IRQ_STATUS``
 0x010          ``FIFO_LEVEL``      RO   0     [10:0] words written to the elastic FIFO and not yet taken, ``dec_data`` included
 0x014          ``PERF_CYCLES``     RW   0     write N starts a window of N ``clk_demod`` cycles; reads the cycles left
@@ -196,7 +206,7 @@ Port                              Dir Function
 ``sb_rd_data[63:0]``              out read word, in the second cycle after the read is presented
 ``sb_slot_ready``                 out one-cycle pulse: a slot is complete
 ``sb_release``                    in  one-cycle pulse: the top gives back the earliest announced SRAM
-``stat_event``                    out one-cycle pulse whenever an error counter of the partition counts
+``stat_event``                    out one-cycle pulse whenever ``SMP_OVERRUNS``, ``LATE_RELEASES``, ``STROBE_EARLY`` or ``STROBE_MISSING`` counts
 ``scan_en``, ``test_mode``        in  test
 ``scan_in[1:0]``                  in  scan chain inputs
 ``scan_out[1:0]``                 out scan chain outputs
@@ -236,8 +246,8 @@ Word        Name                Type Reset    Function
 0x20 + 2K+A ``CHAN``            RO   0        finger K, antenna A: [15:0] ``h`` I, [31:16] ``h`` Q
 =========== =================== ==== ======== =====================================================================
 
-Counters wrap at 65,536. A ``FINGER`` write sets the enable and the delay; a delay outside 1 to 506 is held to that
-range. A read returns the delay as the tracking loop has moved it. Registers of fingers at or above ``FINGERS`` read 0
+Counters wrap at 65,536. A ``FINGER`` write sets the enable and the delay and keeps the finger's ``h`` and loop. A
+delay outside 1 to 506 is held to that range. A read returns the delay as the tracking loop has moved it. Registers of fingers at or above ``FINGERS`` read 0
 and ignore writes. The reset of ``FINGER`` is delay 1, disabled.
 
 Requests that meet
