@@ -5,6 +5,7 @@
 module carrier_demod_tb;
 
   import demod_pkg::FINGERS;
+  import demod_pkg::PILOT0_FIRST;
   import demod_pkg::PILOT0_LAST;
   import demod_pkg::PILOT1_LAST;
   import demod_pkg::COMBINE_LAG;
@@ -621,13 +622,14 @@ module carrier_demod_tb;
       @(negedge clk_demod);
   endtask
 
-  // reset from the start of the run, released at a clock edge as the top's synchronizer does
+  // reset at the start of a test, released at a clock edge as the top's synchronizer does
   task automatic power_on_reset();
     // Assert after time 0 so that flops behind clock gates see a falling edge of rst_n.
     #1;
     rst_n = 1'b0;
-    reset_release_at = 8;
-    wait_cycle(12);
+    clear_run_state();
+    reset_release_at = cycle + 8;
+    wait_cycle(cycle + 12);
   endtask
 
   // assert rst_n in the low half of a cycle in which stat_event is high, with reads in flight
@@ -1247,8 +1249,183 @@ module carrier_demod_tb;
     check_events();
   endtask
 
+  // Form a short PN of the air interface from its recurrence, x(n) the sum of x(n - lag) over the lags. The first
+  // 15 values are the PN_INIT bits, and a zero is repeated after every run of 14 zeros.
+  function automatic void short_pn(input logic [14:0] init, input int lags [$], ref bit chips [$], input int length);
+    bit history [$];
+    bit value;
+    int zeros = 0;
+
+    chips.delete();
+    while (chips.size() < length) begin
+      if (history.size() < 15) begin
+        value = init[history.size()];
+      end else begin
+        value = 1'b0;
+        foreach (lags[j])
+          value ^= history[history.size() - lags[j]];
+      end
+      history.push_back(value);
+      chips.push_back(value);
+      zeros = value ? 0 : zeros + 1;
+      if (zeros == 14)
+        chips.push_back(1'b0);
+    end
+  endfunction
+
+  // check that a short PN repeats after 32,768 chips and is balanced over that period
+  function automatic void check_pn_period(input string name, ref bit chips [$]);
+    localparam int Period = 32768;
+    int ones = 0;
+
+    for (int c = 0; c < Period; c++)
+      ones += int'(chips[c]);
+    for (int c = 0; c < 64; c++)
+      if (chips[Period + c] != chips[c]) begin
+        fail($sformatf("%s short PN chip %0d differs from chip %0d", name, Period + c, c));
+        return;
+      end
+    if (ones != Period / 2)
+      fail($sformatf("%s short PN has %0d ones in its period, expected %0d", name, ones, Period / 2));
+  endfunction
+
+  // pack chips 0 to 63 for a display, chip 0 first
+  function automatic logic [63:0] first_chips(ref bit chips [$]);
+    logic [63:0] bits;
+
+    for (int c = 0; c < 64; c++)
+      bits[63 - c] = chips[c];
+    return bits;
+  endfunction
+
+  // read CHAN of finger 0 and compare both antennas
+  task automatic expect_finger0_chan(input logic [31:0] expected, input string when);
+    logic [31:0] value;
+
+    for (int a = 0; a < 2; a++) begin
+      cfg_read(REG_CHAN + 8'(a), value);
+      $display("cycle %0d: CHAN0_%0d reads 0x%08h (h I %0d, h Q %0d) %s", cycle, a, value,
+               $signed(value[15:0]), $signed(value[31:16]), when);
+      if (value != expected)
+        fail($sformatf("CHAN0_%0d read 0x%08h (h I %0d, h Q %0d) %s, expected 0x%08h (h I %0d, h Q %0d)", a,
+                       value, $signed(value[15:0]), $signed(value[31:16]), when, expected,
+                       $signed(expected[15:0]), $signed(expected[31:16])));
+    end
+  endtask
+
+  // check the despreading of a noiseless pilot against the air interface's short PN
+  task automatic run_short_pn();
+    localparam int Interval = 32;
+    localparam int Boundary = 600;
+    localparam int Delay = 20;
+    localparam int Amplitude = 30;
+    localparam int Count = 2600;
+    localparam int PilotChips = PILOT0_LAST - PILOT0_FIRST + 1;
+    localparam int UpdateSample = Boundary + 2 * PILOT0_LAST + COMBINE_LAG;
+    bit          pn_i [$];
+    bit          pn_q [$];
+    longint      sample_at [Count];
+    longint      at;
+    int          chip;
+    logic [7:0]  chip_i;
+    logic [7:0]  chip_q;
+    logic [31:0] value;
+    logic [31:0] expected;
+
+    // sequences from the recurrences of P_I and P_Q, both from state 1
+    short_pn(15'h0001, '{15, 10, 8, 7, 6, 2}, pn_i, 32768 + 64);
+    short_pn(15'h0001, '{15, 12, 11, 10, 9, 5, 4, 3}, pn_q, 32768 + 64);
+    check_pn_period("I", pn_i);
+    check_pn_period("Q", pn_q);
+    $display("short_pn: I chips 0 to 63 0x%016h, Q chips 0 to 63 0x%016h", first_chips(pn_i), first_chips(pn_q));
+
+    slots_allowed = 1'b0;
+    power_on_reset();
+    cfg_write(REG_CTRL, CTRL_ENABLE);
+    cfg_write(REG_PN_INIT_I, 32'h0001);
+    cfg_write(REG_PN_INIT_Q, 32'h0001);
+    cfg_write(REG_FILTER, 32'h0800);
+    cfg_write(REG_FINGER, {7'd0, 9'(Delay), 15'd0, 1'b1});
+    for (int k = 1; k < FINGERS; k++)
+      cfg_write(REG_FINGER + 8'(k), 32'h0001_0000);
+    wait_cfg_idle();
+
+    // Chip c of the slot is in samples B + d + 2c and B + d + 2c + 1 on both antennas. Pilot chips carry the
+    // short PN itself, and other chips random QPSK.
+    at = cycle + Interval + 8;
+    for (int w = 0; w < Count; w++) begin
+      sample_at[w] = at;
+      if (w < Boundary + Delay) begin
+        sample_plan[at] = $urandom;
+      end else begin
+        chip = (w - Boundary - Delay) / 2;
+        if ((w - Boundary - Delay) % 2 == 0) begin
+          if (chip >= PILOT0_FIRST && chip <= PILOT0_LAST) begin
+            chip_i = pn_i[chip] ? 8'(-Amplitude) : 8'(Amplitude);
+            chip_q = pn_q[chip] ? 8'(-Amplitude) : 8'(Amplitude);
+          end else begin
+            chip_i = $urandom_range(1) ? 8'(-Amplitude) : 8'(Amplitude);
+            chip_q = $urandom_range(1) ? 8'(-Amplitude) : 8'(Amplitude);
+          end
+        end
+        sample_plan[at] = {chip_q, chip_i, chip_q, chip_i};
+      end
+      at += Interval;
+    end
+    strobe_plan[sample_at[Boundary - 1] + Interval / 2] = 1'b1;
+    strobe_plan[sample_at[Boundary - 1] + Interval / 2 + 1] = 1'b1;
+    cycle_limit = sample_at[Count - 1] + 20000;
+    $display("short_pn: %0d samples every %0d cycles, PN-period boundary at sample %0d, finger 0 at delay %0d",
+             Count, Interval, Boundary, Delay);
+
+    // no estimate before the pass of the last pilot chip
+    wait_cycle(sample_at[UpdateSample - 64]);
+    expect_finger0_chan(32'h0, "inside the first pilot burst");
+
+    // h is the pilot sum at CHAN_SHIFT 0, and each pilot chip gives 2 x Amplitude in I and 0 in Q
+    wait_cycle(sample_at[UpdateSample + 64]);
+    expected = {16'd0, 16'(PilotChips * 2 * Amplitude)};
+    expect_finger0_chan(expected, "after the first pilot burst");
+    cfg_expect(REG_STATUS, 32'h1, 32'h1);
+    cfg_expect(REG_STROBE_EARLY, 0, 32'hFFFF);
+    cfg_expect(REG_STROBE_MISSING, 0, 32'hFFFF);
+    cfg_expect(REG_SMP_OVERRUNS, 0, 32'hFFFF);
+    wait_cfg_idle();
+    wait_cycle(sample_at[Count - 1] + 100);
+    $display("cycle %0d: short_pn stream of %0d samples ended", cycle, Count);
+    check_events();
+  endtask
+
+  // split a list of test names at its commas
+  typedef string names_t [$];
+
+  function automatic names_t test_names(input string list);
+    names_t names;
+    int     first = 0;
+
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list[i] == ",") begin
+        names.push_back(list.substr(first, i - 1));
+        first = i + 1;
+      end
+    return names;
+  endfunction
+
+  // run one test by name
+  task automatic run_test(input string name);
+    if (name == "overrun")
+      run_overrun();
+    else if (name == "reset")
+      run_reset();
+    else if (name == "short_pn")
+      run_short_pn();
+    else
+      fail($sformatf("unknown test %s", name));
+  endtask
+
   initial begin
-    string name;
+    string  name;
+    names_t tests;
 
     for (int i = 0; i < 4; i++) begin
       cfg_presented[i].valid = 1'b0;
@@ -1257,12 +1434,16 @@ module carrier_demod_tb;
     if ($value$plusargs("case=%s", name)) begin
       run_case(name, $test$plusargs("workload"));
     end else if ($value$plusargs("test=%s", name)) begin
-      if (name == "overrun")
-        run_overrun();
-      else if (name == "reset")
-        run_reset();
-      else
-        fail($sformatf("unknown test %s", name));
+      // run the listed tests one after another
+      tests = test_names(name);
+      foreach (tests[i]) begin
+        if (i != 0) begin
+          wait_cfg_idle();
+          wait_slots_idle();
+          $display("cycle %0d: test %s follows", cycle, tests[i]);
+        end
+        run_test(tests[i]);
+      end
     end else begin
       fail("give +case=NAME or +test=NAME");
     end
