@@ -24,7 +24,9 @@ Run                          What it shows
 ``+case=enable``             ``ENABLE`` and fingers switched in mid-slot and inside pilot bursts
 ``+case=chan``               channel estimates saturated both ways, ``EL_THRESH`` 0
 ``+case=shifts``             ``COMB_SHIFT`` 0 to 31 and a finger leaving inside a pilot burst
-``+test=overrun``            back-to-back samples, ``SMP_OVERRUNS`` and recovery
+``+test=overrun,short_pn``   back-to-back samples, ``SMP_OVERRUNS`` and recovery, then a noiseless pilot spread by
+                             the air interface's short PN (``short_pn``), after which finger 0 must read
+                             ``CHAN`` 0x0000_1680 on both antennas
 ``+test=reset``              a ``FINGER`` write in the cycle of its finger's tracking step, and a write earlier in
                              the pass of another; reset in mid-traffic, every output in reset, an access in each
                              of the first four cycles from the one in which ``rst_n`` rises
@@ -42,6 +44,14 @@ run, and every slot read later must still match the model. The workload run leav
 activity gives the power figure and stands for the top's reader, which reads a slot only once it is announced. Its
 activity gives the partition 9.304 mW at the typical corner (run make-signoff-2). With these reads in the workload
 run the partition read 18.65 mW, 8.92 mW of it in the SRAMs (run make-signoff-1).
+
+``short_pn`` forms the I and Q sequences in the bench from the recurrences of the air interface's polynomials,
+``i(n) = i(n-15) ^ i(n-10) ^ i(n-8) ^ i(n-7) ^ i(n-6) ^ i(n-2)`` and ``q(n) = q(n-15) ^ q(n-12) ^ q(n-11) ^ q(n-10) ^
+q(n-9) ^ q(n-5) ^ q(n-4) ^ q(n-3)``, with the first 15 values from ``PN_INIT`` (0x0001) and the fifteenth zero, so
+it depends on neither the model nor the specification's register taps. With ``FILTER`` 0x0800 and finger 0 alone at
+delay 20, chip ``c`` of a PN-period slot sits in samples 620 + 2c and 621 + 2c, with the pilot chips at +-30 times
+the sequences. The 96 pilot chips give ``h`` = (5,760, 0). The Q generator with the reciprocal feedback reads
+0x02D0_0AC8 here. Sign-off takes at most twelve bench runs a level, so the test follows ``overrun`` in one run.
 
 In ``+test=reset`` fingers 4 and 5 share a delay, so they track alike. The bench reads ``FINGER`` 4 in every cycle
 around the first pilot update to find the cycle of its step, and half a slot later writes it in the cycle of the
