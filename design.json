@@ -69,7 +69,8 @@
       "+test=stall +toggle_after_stall",
       "+test=ahb_reset",
       "+test=irq_reset",
-      "+test=ahb_map"
+      "+test=ahb_map",
+      "+test=demod_reset_short"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1739,6 +1739,135 @@ module demod_top_tb;
     $display("FIGURE cycles %0d", demod_cycle);
   endtask
 
+  // Short demod reset with hypothesis reads in flight
+  //
+  // Every carrier streams random samples from a PN-period strobe, with 64 entries of LEN 4 enabled, RUN set and no
+  // threshold that an energy can reach. Once every carrier tests hypotheses, rst_demod_n is low for 1 to 3 clk_demod
+  // cycles, fewer than the read-to-energy assertion looks back. The domain must come out at its reset values, take
+  // its setup again and lock every carrier at the next PN-period strobe.
+
+  localparam int SHORT_SAMPLES  = 5000;
+  localparam int SHORT_BOUNDARY = 2;
+  localparam int SHORT_LOCKED   = 560;   // the engine locks once the ring holds 512 samples
+
+  task automatic setup_hypothesis_tests();
+    for (int c = 0; c < 4; c++) begin
+      for (int k = 0; k < FINGERS; k++) ahb_write(car_addr(c, CAR_FINGER + k), {7'h0, 9'(40 + 70 * k), 15'h0, 1'b1});
+      ahb_write(car_addr(c, CAR_CTRL), 32'h1);
+    end
+    for (int n = 0; n < 5; n++) ahb_write(thresh_addr(n), 32'h0FFF_FFFF);
+    for (int i = 0; i < HYP_ENTRIES; i++) ahb_write(REG_HYP + 12'(4 * i), {1'b1, 20'h0, 3'd4, 2'b0, 6'(i)});
+    ahb_write(REG_CTRL, 32'h1);
+  endtask
+
+  task automatic test_demod_reset_short();
+    logic [31:0] value;
+    logic [31:0] first_count;
+    logic [31:0] last_count;
+    int          width;
+    int          testing;
+    watchdog_limit = 250000;
+    if (!$value$plusargs("reset_cycles=%d", width)) width = $urandom_range(3, 1);
+    if (width < 1) begin
+      fail("+reset_cycles must be at least 1");
+      finish_bench();
+    end
+    $display("demod_reset_short: rst_demod_n to be low for %0d clk_demod cycles", width);
+    reset_both();
+    setup_hypothesis_tests();
+
+    // random samples at the shortest interval served, a PN-period strobe and the next slot's strobe on time
+    sample_count = SHORT_SAMPLES;
+    sample_interval = 32;
+    stream_base = sample_interval;
+    for (int c = 0; c < 4; c++) begin
+      carrier_start[c] = stream_base + 7 * c;
+      for (int k = 0; k < SHORT_SAMPLES; k++) sample_mem[c][k] = $urandom;
+      strobe_boundary[c][0] = SHORT_BOUNDARY;
+      strobe_width[c][0] = 2;
+      strobe_boundary[c][1] = SHORT_BOUNDARY + 4096;
+      strobe_width[c][1] = 1;
+      strobe_count[c] = 2;
+    end
+    @(posedge clk_demod);
+    start_stream();
+
+    // wait until every carrier has compared some of its entries and not all
+    do begin
+      repeat (1000) @(posedge clk_demod);
+      testing = 0;
+      for (int c = 0; c < 4; c++) begin
+        ahb_read(REG_HYP_COUNT + 12'(4 * c), value);
+        if (value != 0 && value < HYP_ENTRIES) testing++;
+      end
+    end while (testing < 4 && !stream_finished());
+    if (testing < 4) begin
+      fail("the stream ended before every carrier tested hypotheses");
+      finish_bench();
+    end
+    $display("[%0.1f ns] every carrier tests hypotheses, carrier 3 has compared %0d entries", $realtime, value);
+
+    // transforms counted up to the reset
+    ahb_write(REG_PERF_CYCLES, 32'd100000);
+    ahb_read(REG_PERF_COUNT, first_count);
+    ahb_read(REG_PERF_COUNT, last_count);
+    if (last_count <= first_count) fail("no transform just before the short demod reset, so no read was in flight");
+
+    // pulse rst_demod_n and stop the streams
+    @(posedge clk_demod);
+    #1.9 rst_demod_n = 1'b0;
+    stream_on = 1'b0;
+    repeat (width) @(posedge clk_demod);
+    #1.9 rst_demod_n = 1'b1;
+    $display("[%0.1f ns] rst_demod_n low for %0d clk_demod cycles, PERF_COUNT %0d then %0d just before", $realtime,
+             width, first_count, last_count);
+
+    // demod registers at reset values, no event flagged
+    wait_demod_access("after the short demod reset");
+    if (dec_valid !== 1'b0) fail("dec_valid high after the short demod reset");
+    ahb_expect(REG_CTRL, 32'h0, "CTRL after the short demod reset");
+    ahb_expect(REG_FIFO_LEVEL, 32'h0, "FIFO_LEVEL after the short demod reset");
+    ahb_expect(REG_PERF_CYCLES, 32'h0, "PERF_CYCLES after the short demod reset");
+    ahb_expect(REG_PERF_COUNT, 32'h0, "PERF_COUNT after the short demod reset");
+    for (int n = 0; n < 5; n++) ahb_expect(thresh_addr(n), 32'h0, "THRESH after the short demod reset");
+    ahb_expect(REG_HYP, 32'h0, "HYP0 after the short demod reset");
+    ahb_expect(REG_HYP + 12'd252, 32'h0, "HYP63 after the short demod reset");
+    for (int c = 0; c < 4; c++) begin
+      ahb_expect(REG_HYP_COUNT + 12'(4 * c), 32'h0, "HYP_COUNT after the short demod reset");
+      ahb_expect(REG_DET_COUNT + 12'(4 * c), 32'h0, "DET_COUNT after the short demod reset");
+      ahb_expect(REG_DROP_COUNT + 12'(4 * c), 32'h0, "DROP_COUNT after the short demod reset");
+      ahb_expect(REG_ENERGY + 12'(4 * c), 32'h0, "ENERGY after the short demod reset");
+      ahb_expect(car_addr(c, CAR_CTRL), 32'h0, "partition CTRL after the short demod reset");
+      ahb_expect(car_addr(c, CAR_STATUS), 32'h0, "partition STATUS after the short demod reset");
+      ahb_expect(car_addr(c, CAR_SLOTS_DONE), 32'h0, "SLOTS_DONE after the short demod reset");
+      ahb_expect(car_addr(c, CAR_FINGER), 32'h0001_0000, "FINGER0 after the short demod reset");
+    end
+    ahb_expect(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS after the short demod reset");
+
+    // set up again and restart the streams, every carrier must lock at the PN-period strobe
+    $display("[%0.1f ns] demod_reset_short: setup again and streams restarted", $realtime);
+    setup_hypothesis_tests();
+    ahb_expect(REG_CTRL, 32'h1, "CTRL written after the short demod reset");
+    ahb_expect(REG_HYP + 12'd252, {1'b1, 20'h0, 3'd4, 2'b0, 6'd63}, "HYP63 written after the short demod reset");
+    ahb_expect(thresh_addr(4), 32'h0FFF_FFFF, "THRESH4 written after the short demod reset");
+    @(posedge clk_demod);
+    start_stream();
+    while (next_sample[3] < SHORT_LOCKED) @(posedge clk_demod);
+    for (int c = 0; c < 4; c++) begin
+      ahb_read(car_addr(c, CAR_STATUS), value);
+      if (value[0] !== 1'b1) fail($sformatf("carrier %0d not pn_locked after the short demod reset", c));
+      ahb_expect(car_addr(c, CAR_FINGER + 1), {7'h0, 9'd110, 15'h0, 1'b1}, "FINGER1 after the short demod reset");
+      for (int r = CAR_SMP_OVERRUNS; r <= CAR_SLOTS_DONE; r++) begin
+        ahb_expect(car_addr(c, r), 32'h0, "partition counter after the short demod reset");
+      end
+    end
+    ahb_expect(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS after the restart");
+    stream_on = 1'b0;
+    $display("[%0.1f ns] demod_reset_short: every carrier locked again, %0d decoder words in the run", $realtime,
+             words_received);
+    $display("FIGURE cycles %0d", demod_cycle);
+  endtask
+
   // Register map, unmapped addresses and transfer sizes
 
   function automatic logic [31:0] finger_reset(input int finger);
@@ -1998,6 +2127,7 @@ module demod_top_tb;
       "ahb_reset": test_ahb_reset();
       "irq_reset": test_irq_reset();
       "ahb_map":   test_ahb_map();
+      "demod_reset_short": test_demod_reset_short();
       default:     run_case(case_root, test);
     endcase
     finish_bench();
