@@ -320,7 +320,8 @@ Event                             Outcome                                       
 ================================= =============================================================================== ============================
 ``rst_demod_n`` alone             demod domain and partitions reset, FIFO emptied, ``dec_valid`` low; the AHB     ``+test=stall``,
                                   slave answers ERROR until the demod reset has been released and seen in         ``+test=ahb_reset``,
-                                  ``clk_fab``; interrupt status is kept and no event is flagged                   ``+test=irq_reset``
+                                  ``clk_fab``; interrupt status is kept and no event is flagged                   ``+test=irq_reset``,
+                                                                                                                  ``+test=demod_reset_short``
 ``rst_fab_n`` alone               fabric domain reset (``IRQ_STATUS``, ``IRQ_ENABLE``, ``ahb_irq`` low,           ``+test=workload``,
                                   ``ahb_hreadyout`` high); demod processing goes on; events in the reset and      ``+test=ahb_reset``,
                                   in the three ``clk_fab`` cycles after the release are not flagged               ``+test=irq_reset``

@@ -50,8 +50,8 @@ run the partition read 18.65 mW, 8.92 mW of it in the SRAMs (run make-signoff-1)
 q(n-9) ^ q(n-5) ^ q(n-4) ^ q(n-3)``, with the first 15 values from ``PN_INIT`` (0x0001) and the fifteenth zero, so
 it depends on neither the model nor the specification's register taps. With ``FILTER`` 0x0800 and finger 0 alone at
 delay 20, chip ``c`` of a PN-period slot sits in samples 620 + 2c and 621 + 2c, with the pilot chips at +-30 times
-the sequences. The 96 pilot chips give ``h`` = (5,760, 0). The Q generator with the reciprocal feedback reads
-0x02D0_0AC8 here. Sign-off takes at most twelve bench runs a level, so the test follows ``overrun`` in one run.
+the sequences. The 96 pilot chips give ``h`` = (5,760, 0). With the reciprocal Q feedback the estimate reads
+0x02D0_0AC8 and the test fails. Sign-off takes at most twelve bench runs a level, so the test follows ``overrun`` in one run.
 
 In ``+test=reset`` fingers 4 and 5 share a delay, so they track alike. The bench reads ``FINGER`` 4 in every cycle
 around the first pilot update to find the cycle of its step, and half a slot later writes it in the cycle of the
@@ -73,6 +73,8 @@ Run                                 What it shows
 ``+test=stall +toggle_after_stall`` the decoder stalled across slot announcements with drops, then ``dec_ready``
                                     toggling at even occupancy and near full (DR-1, DR-3, DR-6, R-2), packet order,
                                     the FIFO's level in the stall, ``rst_demod_n`` alone in mid-delivery
+``+test=demod_reset_short``         ``rst_demod_n`` low for one to three ``clk_demod`` cycles while every carrier
+                                    tests hypotheses, then reset values and every carrier locked again
 ``+test=ahb_reset``                 each reset alone during a pending access and in AHB traffic, short pulses, the
                                     first access after each reset, a write in flight at ``rst_fab_n`` (DR-7, R-3, R-4)
 ``+test=irq_reset``                 ``IRQ_STATUS`` cleared in every cycle as events arrive, odd event counts and each
@@ -101,6 +103,16 @@ release, must end in ERROR at once. Once the slave serves again, ``CTRL``, ``THR
 samples in a burst of 16 back to back. Every flag then meets a clear, and ``ahb_irq`` must be high in single cycles
 only, at least once and at most once for each lost sample. ``ahb_reset`` and ``irq_reset`` reset each domain alone
 with AHB traffic but with no sample stream or decoder traffic.
+
+``demod_reset_short`` enables all 64 ``HYP`` entries with ``LEN`` 4 and the highest thresholds, streams random
+samples on all four carriers and resets the demod domain once every carrier has compared some of its entries and
+``PERF_COUNT`` still rises, so slot-buffer reads are in flight. The width comes from ``+reset_cycles=N``, or else
+from the run's seed, and is printed. Sign-off's seed gives two cycles. Widths of one and three cycles were run by
+hand on the same build and passed. The demod registers, the counters and the partitions' registers must then read
+their reset values with ``IRQ_STATUS`` clear and ``dec_valid`` low, and after the setup is written again every
+carrier must lock at the next PN-period strobe with its partition counters at 0. The run does not follow a whole
+slot after the reset. A read-to-energy assertion that also follows reads issued before the reset fails in this run
+about three cycles after ``rst_demod_n`` rises, at each of the three widths.
 
 The 12-cycle bound and the one-cycle compare and choice are assertions in the RTL (``demod_top`` and
 ``hyp_scheduler``), checked in every top run, as is ``a_early_select`` in each bank (the registered input select equals ``take_b`` in
