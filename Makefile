@@ -83,6 +83,16 @@ include tests/antenna_strict/antenna_strict.mk
 include tests/cell_table/cell_table.mk
 include tests/compare_views/compare_views.mk
 
+# Placements, pin spans, straps and clock gates of both final layouts, for the integration notes
+.PHONY: layout-figures
+layout-figures:
+	mkdir -p $(BUILD)/layout-figures
+	for level in carrier_demod demod_top; do \
+	  LAYOUT_ODB=$(BUILD)/$$level/results/ihp-sg13g2/$$level/eco/6_final.odb \
+	    openroad -exit -no_init -no_splash scripts/layout_figures.tcl > $(BUILD)/layout-figures/$$level.txt || exit 1; \
+	  echo "layout figures of $$level in $(BUILD)/layout-figures/$$level.txt"; \
+	done
+
 # Everything that CI runs, in order of cost
 ci: views banned-check-test model-test cases-check energy-sum-test bench early four-state
 	$(MAKE) -j 2 mutants-carrier mutants-top JOBS=7

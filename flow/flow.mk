@@ -172,11 +172,15 @@ carrier_demod-eco: carrier_demod-final
 carrier_demod-eco-run:
 # Clear the variant's outputs first. The run target pipes OpenROAD through tee, which hides its exit status, so only a
 # fresh 6_1_fill.odb shows that the ECO finished.
-	rm -f $(CARRIER_ECO_RESULTS)/6_* $(CARRIER_ECO_RESULTS)/carrier_demod* $(CARRIER_ECO_RESULTS)/inputs.digest
+	rm -f $(CARRIER_ECO_RESULTS)/6_* $(CARRIER_ECO_RESULTS)/carrier_demod* $(CARRIER_ECO_RESULTS)/eco_*.spef \
+	  $(CARRIER_ECO_RESULTS)/inputs.digest
 	mkdir -p $(CARRIER_ECO_RESULTS)
 # Give the variant the synthesis netlist too, which sign-off reads from the same folder
 	cp $(CARRIER_RESULTS)/1_2_yosys.v $(CARRIER_ECO_RESULTS)/1_2_yosys.v
-	ECO_SOURCE=$(CARRIER_RESULTS) $(CARRIER_ECO_FLOW) RUN_SCRIPT=$(CURDIR)/flow/scripts/carrier_eco.tcl \
+	sed '0,/^\*C_UNIT/s/^\*C_UNIT .*/*C_UNIT 1.12 PF/' $(CARRIER_RESULTS)/6_final.spef > $(CARRIER_ECO_RESULTS)/eco_slow.spef
+	sed '0,/^\*C_UNIT/s/^\*C_UNIT .*/*C_UNIT 0.88 PF/' $(CARRIER_RESULTS)/6_final.spef > $(CARRIER_ECO_RESULTS)/eco_fast.spef
+	ECO_SOURCE=$(CARRIER_RESULTS) ECO_SLOW_SPEF=$(CARRIER_ECO_RESULTS)/eco_slow.spef \
+	  ECO_FAST_SPEF=$(CARRIER_ECO_RESULTS)/eco_fast.spef $(CARRIER_ECO_FLOW) RUN_SCRIPT=$(CURDIR)/flow/scripts/carrier_eco.tcl \
 	  RUN_LOG_NAME_STEM=5_4_eco run
 	test -s $(CARRIER_ECO_RESULTS)/6_1_fill.odb
 	cp $(CARRIER_ECO_RESULTS)/6_1_fill.sdc $(CARRIER_ECO_RESULTS)/6_final.sdc

@@ -7,69 +7,170 @@ read_db $source_dir/6_final.odb
 read_sdc $source_dir/6_final.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
-set sram [$block findInst u_slot_buffer.u_ram0.u_macro]
 
-# Report the routed partition before the edits
-read_spef $source_dir/6_final.spef
+# Time the routed partition from its extraction, with capacitance scaled by 1.12 at the slow corner and 0.88 at the
+# fast, as sign-off does
+read_spef -corner slow $::env(ECO_SLOW_SPEF)
+read_spef -corner fast $::env(ECO_FAST_SPEF)
 set_propagated_clock [all_clocks]
 report_check_types -max_slew -max_capacitance -violators
 report_worst_slack -max
 report_worst_slack -min
+
+# Note every cell and its master, so that new and resized cells can be found afterwards
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
+# Find the pins within a tenth of their slew or load limit at the slow corner
+set report $::env(REPORTS_DIR)/eco_electrical_before.rpt
+report_check_types -max_slew -max_capacitance -max_count 500 -corner slow > $report
+set weak_pins {}
+set channel [open $report]
+foreach line [split [read $channel] "\n"] {
+  if {[regexp {^(\S+/\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)} $line -> name limit value slack]} {
+    if {$slack < 0.1 * $limit && [lsearch -exact $weak_pins $name] < 0} {
+      lappend weak_pins $name
+    }
+  }
+}
+close $channel
+utl::info FLW 940 "[llength $weak_pins] pins near a slew or load limit: $weak_pins"
 
 # Clear the fill and open the routing for edits
 remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
-# Insert a buffer under a name of its own, since insert_buffer appends a number
-proc add_buffer {name cell x y args} {
-  set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $cell -location [list $x $y] -buffer_name $name {*}$args]]
-  $buffer rename $name
-  lappend ::eco_cells $buffer
-  utl::info FLW 940 "Added $cell $name at $x $y"
+# A hold delay cell on a port is a buffer too
+proc is_buffer {inst} {
+  set master [[$inst getMaster] getName]
+  return [expr {[string match "sg13g2_buf_*" $master] || [string match "sg13g2_dlygate*" $master]}]
 }
 
-# Find the middle of a pin
-proc pin_center {shape} {
-  set box [$shape getBBox]
+proc is_diode {inst} {
+  return [string match "sg13g2_antenna*" [[$inst getMaster] getName]]
+}
+
+proc is_macro {inst} {
+  return [expr {[[$inst getMaster] getType] eq "BLOCK"}]
+}
+
+proc box_center {box} {
   return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
     [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
-# Upsize the far driver of the slow SRAM data input
-set ::eco_cells {}
-set din_net [[$sram findITerm "A_DIN\[48\]"] getNet]
-set din_driver [[$din_net getFirstOutput] getInst]
-replace_cell [$din_driver getName] sg13g2_buf_4
-lappend ::eco_cells $din_driver
-utl::info FLW 941 "Upsized [$din_driver getName] to sg13g2_buf_4"
-
-# Buffer the two loaded SRAM outputs just below their pins
-foreach bit {37 12} {
-  set pin [$sram findITerm "A_DOUT\[$bit\]"]
-  lassign [pin_center $pin] x y
-  set net [get_nets -of_objects [get_pins "u_slot_buffer.u_ram0.u_macro/A_DOUT\[$bit\]"]]
-  add_buffer eco_sram_dout_$bit sg13g2_buf_4 $x [expr {$y - 10}] -net $net
+# Place a buffer for a macro pin 10 um outside the macro edge nearest to the pin
+proc outside_macro_pin {iterm} {
+  set box [[$iterm getInst] getBBox]
+  lassign [box_center [$iterm getBBox]] x y
+  set gaps [dict create \
+    south [expr {$y - [ord::dbu_to_microns [$box yMin]]}] north [expr {[ord::dbu_to_microns [$box yMax]] - $y}] \
+    west [expr {$x - [ord::dbu_to_microns [$box xMin]]}] east [expr {[ord::dbu_to_microns [$box xMax]] - $x}]]
+  set edge [lindex [lsort -real -stride 2 -index 1 $gaps] 0]
+  switch $edge {
+    south {set y [expr {[ord::dbu_to_microns [$box yMin]] - 10}]}
+    north {set y [expr {[ord::dbu_to_microns [$box yMax]] + 10}]}
+    west {set x [expr {[ord::dbu_to_microns [$box xMin]] - 10}]}
+    east {set x [expr {[ord::dbu_to_microns [$box xMax]] + 10}]}
+  }
+  return [list $x $y]
 }
 
-# Buffer the scan ports that the chains reach directly, beside their pins
-foreach port {scan_in[0] scan_in[1]} {
-  set bterm [$block findBTerm $port]
-  lassign [pin_center $bterm] x y
-  add_buffer eco_[string map {[ _ ] {}} $port] sg13g2_buf_2 [expr {$x - 6}] $y -net [[$bterm getNet] getName]
+# Strengthen each weak pin's net once, macro pins first. A macro output gets a buffer just outside the macro, a macro
+# input a buffer of its own just outside it, and any other net a larger driver or a buffer beside its driver.
+set macro_pins {}
+set other_pins {}
+foreach name $weak_pins {
+  if {[is_macro [[sta::sta_to_db_pin [sta::find_pin $name]] getInst]]} {
+    lappend macro_pins $name
+  } else {
+    lappend other_pins $name
+  }
 }
-set bterm [$block findBTerm {scan_out[1]}]
-lassign [pin_center $bterm] x y
-add_buffer eco_scan_out_1 sg13g2_buf_2 [expr {$x - 6}] $y -load_pins [get_ports {scan_out[1]}]
+set count 0
+set treated {}
+foreach name [concat $macro_pins $other_pins] {
+  set pin [sta::find_pin $name]
+  set iterm [sta::sta_to_db_pin $pin]
+  set inst [$iterm getInst]
+  set net [get_nets -of_objects $pin]
+  if {[lsearch -exact $treated [get_name $net]] >= 0} {
+    continue
+  }
+  lappend treated [get_name $net]
+  set driver [[sta::sta_to_db_net $net] getFirstOutput]
+  if {$driver eq "NULL"} {
+    utl::warn FLW 941 "[get_name $net] has no driving cell"
+    continue
+  }
+  incr count
+  if {[is_macro [$driver getInst]]} {
+    insert_buffer -buffer_cell sg13g2_buf_4 -location [outside_macro_pin $driver] -buffer_name eco_macro_out_$count \
+      -net $net
+    utl::info FLW 942 "Buffered macro output [[$driver getInst] getName]/[[$driver getMTerm] getName]"
+  } elseif {[is_macro $inst] && [$iterm getIoType] eq "INPUT"} {
+    insert_buffer -buffer_cell sg13g2_buf_4 -location [outside_macro_pin $iterm] -buffer_name eco_macro_in_$count \
+      -load_pins $pin
+    utl::info FLW 943 "Buffered macro input $name"
+  } elseif {[is_buffer [$driver getInst]]} {
+    replace_cell [[$driver getInst] getName] sg13g2_buf_8
+    utl::info FLW 944 "Upsized [[$driver getInst] getName] on [get_name $net] to sg13g2_buf_8"
+  } else {
+    lassign [[$driver getInst] getLocation] x y
+    insert_buffer -buffer_cell sg13g2_buf_8 -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name eco_drive_$count -net $net
+    utl::info FLW 945 "Buffered [get_name $net] after [[$driver getInst] getName]"
+  }
+}
+
+# Buffer each port whose net reaches logic directly, as the chains are stitched after the flow buffers its ports.
+# Antenna diodes on a port's net are no logic.
+set die [$block getDieArea]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set name [$bterm getName]
+  lassign [box_center [$bterm getBBox]] x y
+  set x [expr {min(max($x, [ord::dbu_to_microns [$die xMin]] + 6), [ord::dbu_to_microns [$die xMax]] - 6)}]
+  set y [expr {min(max($y, [ord::dbu_to_microns [$die yMin]] + 6), [ord::dbu_to_microns [$die yMax]] - 6)}]
+  if {[$bterm getIoType] eq "INPUT"} {
+    set bare 0
+    foreach iterm [$net getITerms] {
+      if {![is_buffer [$iterm getInst]] && ![is_diode [$iterm getInst]]} {
+        set bare 1
+      }
+    }
+    if {$bare} {
+      insert_buffer -buffer_cell sg13g2_buf_2 -location [list $x $y] -buffer_name eco_port -net [$net getName]
+      utl::info FLW 946 "Buffered input $name"
+    }
+  } elseif {[$bterm getIoType] eq "OUTPUT"} {
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && ![is_buffer [$driver getInst]]} {
+      insert_buffer -buffer_cell sg13g2_buf_2 -location [list $x $y] -buffer_name eco_port -load_pins [get_ports $name]
+      utl::info FLW 947 "Buffered output $name"
+    }
+  }
+}
 
 # Legalize only the new and resized cells
+set changed {}
 set held {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $::eco_cells $inst] < 0} {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend held $inst
   }
 }
+utl::info FLW 948 "[llength $changed] new or resized cells: [lmap inst $changed {$inst getName}]"
 detailed_placement
 foreach inst $held {
   $inst setPlacementStatus PLACED
@@ -77,10 +178,9 @@ foreach inst $held {
 check_placement -verbose
 global_connect
 
-# Drop the old wires of every net on an edited cell, and route those nets again
+# Drop the old wires of every net on a new or resized cell, and route those nets again
 set touched {}
-foreach inst $::eco_cells {
-  utl::info FLW 942 "[$inst getName] [[$inst getMaster] getName] at [$inst getLocation]"
+foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [lsearch -exact $touched $net] < 0} {
@@ -93,7 +193,7 @@ foreach net $touched {
     odb::dbWire_destroy [$net getWire]
   }
 }
-utl::info FLW 943 "Rerouting [llength $touched] nets: [lmap net $touched {$net getName}]"
+utl::info FLW 949 "Rerouting [llength $touched] nets: [lmap net $touched {$net getName}]"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 # Route in detail with the flow's settings
@@ -118,15 +218,24 @@ check_placement
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 file copy -force $source_dir/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 
-# Report the routed result from extracted parasitics
+# Report the routed result from extracted parasitics, scaled as above
 # Read them back through a SPEF file, since timing keeps the source layout's parasitics until a SPEF replaces them.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(OBJECTS_DIR)/6_1_fill.spef
-read_spef $::env(OBJECTS_DIR)/6_1_fill.spef
+foreach {corner scale} {slow 1.12 fast 0.88} {
+  set spef [open $::env(OBJECTS_DIR)/6_1_fill.spef]
+  set text [read $spef]
+  close $spef
+  regsub -line {^\*C_UNIT .*$} $text "*C_UNIT $scale PF" text
+  set spef [open $::env(OBJECTS_DIR)/6_1_fill_$corner.spef w]
+  puts -nonewline $spef $text
+  close $spef
+  read_spef -corner $corner $::env(OBJECTS_DIR)/6_1_fill_$corner.spef
+}
 report_check_types -max_slew -max_capacitance -violators
-foreach pin {A_DIN[48] A_DOUT[37] A_DOUT[12]} {
-  report_check_types -max_slew -max_capacitance -net [get_nets -of_objects [get_pins u_slot_buffer.u_ram0.u_macro/$pin]]
+foreach name $weak_pins {
+  report_check_types -max_slew -max_capacitance -net [get_nets -of_objects [get_pins $name]]
 }
 report_worst_slack -max
 report_worst_slack -min
