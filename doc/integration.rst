@@ -1,16 +1,15 @@
 Acerola-DEMOD integration notes
 ===============================
 
-``demod_top`` is a hard block of 3,120.48 x 2,400.30 um (1.3:1) that you place in the modem top as one macro. The
+``demod_top`` is a hard block of 3,119.52 x 2,396.52 um (1.3:1) that you place in the modem top as one macro. The
 four carrier partitions ``u_car0`` to ``u_car3`` fill its west side, carrier 0 in the south. The top's own logic and
 its two FIFO SRAMs fill a column on the east side, and the north-east corner is kept free for the trim fuse bank. The
 block connects through 284 signal pins on its four edges and through VDD and VSS straps on TopMetal2. Its ports and
 registers are described in the Acerola-DEMOD interface and its structure in the Acerola-DEMOD specification.
 
-Layout figures name the run they were read from: top-eco-1 for the top's final layout and carrier-eco-1 for the
-partition's. Timing, power and IR figures come from the sign-off runs on those layouts (signoff-4 for the top,
-signoff-3 for the partition). A figure that rests on an abstract view or on typical models only is marked as an
-estimate.
+The figures below are read from the delivered layouts, which run make-signoff-5 built from the sources (the
+partition's is that of run carrier-eco-2), and from that run's sign-off and checks, unless they name another run. A
+figure that rests on an abstract view or on typical models only is marked as an estimate.
 
 Clocks
 ------
@@ -18,8 +17,8 @@ Clocks
 =============== =========== ========== ================= ================= ================================
 Clock           Frequency   Period     Setup uncertainty Hold uncertainty  Mean arrival, slow / typ / fast
 =============== =========== ========== ================= ================= ================================
-``clk_demod``   117.96 MHz  8.477 ns   0.25 ns           0.05 ns           3.59 / 2.27 / 1.54 ns
-``clk_fab``     75 MHz      13.333 ns  0.40 ns           0.05 ns           1.31 / 0.87 / 0.62 ns
+``clk_demod``   117.96 MHz  8.477 ns   0.25 ns           0.05 ns           3.13 / 1.98 / 1.34 ns
+``clk_fab``     75 MHz      13.333 ns  0.40 ns           0.05 ns           1.27 / 0.84 / 0.59 ns
 =============== =========== ========== ================= ================= ================================
 
 Drive the two clocks from unrelated sources. Every crossing between them has its own synchronizer inside the block,
@@ -35,13 +34,13 @@ Your clock jitter must fit inside the uncertainty above, which the block was clo
 included, is timed as driven by an ``sg13g2_buf_2``, and every output as loaded with 10 fF.
 
 The mean arrival is the delay from the clock pin to the clock pins of the top level's registers, averaged over those
-registers at each corner as sign-off measures it (signoff-4, with the partitions counted as macros). Every port
+registers at each corner as sign-off measures it, with the partitions counted as macros. Every port
 budget counts from this arrival, not from the clock pin. Balance the modem top's tree so that your registers on the
-block's ports are clocked at the block's mean arrival. A register clocked at the pin instead would lose 3.59 ns of
+block's ports are clocked at the block's mean arrival. A register clocked at the pin instead would lose 3.13 ns of
 every ``clk_demod`` output budget at the slow corner, and the inputs that it launches could change before the
-block's registers have taken the previous value. The registers on the block's port paths lie within 0.25 ns of the
-mean on ``clk_demod`` (83 registers) and within 0.035 ns on ``clk_fab`` (151 registers) at the slow corner, and the
-clock slew at the registers is at most 139 ps at the typical corner (signoff-4).
+block's registers have taken the previous value. The registers on the block's port paths lie within 0.17 ns of the
+mean on ``clk_demod`` (83 registers) and within 0.010 ns on ``clk_fab`` (151 registers) at the slow corner,
+and the clock slew at the registers is at most 79 ps at the typical corner.
 
 Resets
 ------
@@ -93,14 +92,14 @@ constrained. ``scan_en`` and ``test_mode`` are constant in each mode, so no mode
 Placement and keep-out
 ----------------------
 
-The partitions sit between x 34.56 and 2,363.04 um, R0, about 20 um apart (19.74 um in top-eco-1), with the 30 um
-west strip between them and the west core edge. The top column starts at 0.77 of the width (x 2,402.77 um), beyond
-a 40 um channel east of the partitions. The two FIFO SRAMs are at its south-east between x 2,699.52 and 3,116.16 um,
+The partitions sit between x 34.08 and 2,362.08 um, R0, 19.74 um apart, with the 30 um west strip between
+them and the west core edge. The top column starts at 0.77 of the width (x 2,402.03 um), beyond
+a 40 um channel east of the partitions. The two FIFO SRAMs are at its south-east between x 2,698.56 and 3,115.20 um,
 ``u_fifo.u_ram_even`` at y 43.68 to 235.02 um (mirrored about the x axis) and ``u_fifo.u_ram_odd`` at y 394.62 to
 585.96 um.
 
-The keep-out is the north-east corner above 0.85 of the width and 0.80 of the height, from (2,652.41, 1,920.24) um
-to the die corner, 468.07 x 480.06 um. In top-eco-1 it holds no cell, no routed signal shape and no via. The layout
+The keep-out is the north-east corner above 0.85 of the width and 0.80 of the height, from (2,651.59, 1,917.22) um
+to the die corner, 467.93 x 479.30 um. It holds no cell, no routed signal shape and no via. The layout
 carries a placement blockage there and routing obstructions on Metal1 to TopMetal1. Only TopMetal2 crosses it, and
 the block itself uses that layer there for twelve of its supply straps, which run over the keep-out to the east
 edge:
@@ -112,8 +111,8 @@ VDD         1,945.18, 2,020.78, 2,096.38, 2,171.98, 2,247.58, 2,323.18
 VSS         1,982.98, 2,058.58, 2,134.18, 2,209.78, 2,285.38, 2,360.98
 =========== ========================================================
 
-The row under the keep-out is left empty as well (from run top-route-10 on), since cells' supply rails and wells
-reach 0.22 um past their row's edge and from that row they reached into the keep-out in top-eco-1. The fuse bank can
+The row under the keep-out is left empty as well, since cells' supply rails and wells reach 0.22 um past their row's
+edge. The fuse bank can
 therefore use every layer up to TopMetal1 inside the keep-out. Any TopMetal2 shape that the fuse
 bank or the modem top puts over it must keep its spacing to these straps.
 
@@ -122,40 +121,40 @@ Pins
 
 Signal pins are 0.20 x 0.72 um on Metal2 at the north and south edges and 0.72 x 0.20 um on Metal3 at the west and
 east edges, at least four tracks apart. Inside the block, signals route on Metal2 to Metal5, and TopMetal1 and
-TopMetal2 carry only the supply grid. The placement rules and the spans that they gave in top-eco-1 are:
+TopMetal2 carry only the supply grid. The placement rules and the spans that they gave are:
 
 ======= ============================== ==================================== ===============================
-Edge    Ports                          Rule                                 Span in top-eco-1 (um)
+Edge    Ports                          Rule                                 Span (um)             
 ======= ============================== ==================================== ===============================
-west    ``smp0_*`` (33 pins)           beside ``u_car0``, y 3.78 to 582.12  y 342.62 to 488.98
-west    ``smp1_*`` (33 pins)           beside ``u_car1``, y 601.86 to       y 940.70 to 1,087.06
+west    ``smp0_*`` (33 pins)           beside ``u_car0``, y 3.78 to 582.12  y 342.62 to 463.78
+west    ``smp1_*`` (33 pins)           beside ``u_car1``, y 601.86 to       y 940.70 to 1,061.86
                                        1,180.20
-west    ``smp2_*`` (33 pins)           beside ``u_car2``, y 1,199.94 to     y 1,538.78 to 1,685.14
+west    ``smp2_*`` (33 pins)           beside ``u_car2``, y 1,199.94 to     y 1,538.78 to 1,659.94
                                        1,778.28
-west    ``smp3_*`` (33 pins)           beside ``u_car3``, y 1,798.02 to     y 2,136.86 to 2,283.22
+west    ``smp3_*`` (33 pins)           beside ``u_car3``, y 1,798.02 to     y 2,136.86 to 2,258.02
                                        2,376.36
 north   ``ahb_*`` (87 pins)            top column west of the keep-out,     x 2,403.74 to 2,649.70
-                                       x 2,402.77 to 2,651.41
+                                       x 2,402.03 to 2,650.59
 east    ``dec_*`` (35 pins),           40 um above the upper FIFO SRAM up   ``dec_*`` y 626.54 to 687.22,
-        ``slot_strobe[3:0]``           to the keep-out, y 625.96 to         strobe centres y 631.68,
-                                       1,919.24                             656.88, 1,221.36, 1,826.16
-south   clocks, resets, ``scan_*``,    top column, x 2,402.77 to 3,120.48   x 2,403.74 to 2,453.86
+        ``slot_strobe[3:0]``           to the keep-out, y 625.96 to         strobe centres y 655.20,
+                                       1,916.22                             633.36, 1,224.72, 1,822.80
+south   clocks, resets, ``scan_*``,    top column, x 2,402.03 to 3,119.52   x 2,403.74 to 2,451.94
         ``test_mode`` (26 pins)
 ======= ============================== ==================================== ===============================
 
 The decoder and strobe pins are kept between the FIFO SRAMs and the keep-out so that no wire to them crosses an
-SRAM. On the south edge the single pins have these centres in top-eco-1, and the 20 scan chain pins lie among them
-between x 2,403.84 and 2,448.00 um:
+SRAM. On the south edge the single pins have these centres, and the 20 scan chain pins lie among them
+between x 2,403.84 and 2,449.92 um:
 
 ================= ============
 Pin               x (um)
 ================= ============
-``clk_demod``     2,438.40
-``clk_fab``       2,440.32
-``rst_fab_n``     2,442.24
-``scan_en``       2,444.16
-``test_mode``     2,449.92
-``rst_demod_n``   2,453.76
+``rst_demod_n``   2,438.40
+``test_mode``     2,440.32
+``clk_fab``       2,442.24
+``rst_fab_n``     2,444.16
+``scan_en``       2,448.00
+``clk_demod``     2,451.84
 ================= ============
 
 Supply
@@ -163,15 +162,15 @@ Supply
 
 The block has one supply pair, VDD and VSS, for its cells, its SRAMs and the partitions. Its supply pins are the
 TopMetal2 straps of its grid, which are horizontal and 2.2 um wide. Straps of one net are 75.6 um apart, and each VDD
-strap lies 37.8 um above a VSS strap. In top-eco-1:
+strap lies 37.8 um above a VSS strap:
 
 ======= ============================= ============================================ =========================
 Net     Straps                        Centre lines, y (um)                         Extent, x (um)
 ======= ============================= ============================================ =========================
-VSS     32                            17.38 + 75.6 k, k = 0 to 31 (to 2,360.98)    0 to 3,120.48
-VDD     31                            55.18 + 75.6 k, k = 0 to 30 (to 2,323.18)    0 to 3,120.48
-VSS     1                             2,386.00                                     4.32 to 2,438.22
-VDD     1                             2,394.00                                     4.32 to 2,438.22
+VSS     32                            17.38 + 75.6 k, k = 0 to 31 (to 2,360.98)    0 to 3,119.52
+VDD     31                            55.18 + 75.6 k, k = 0 to 30 (to 2,323.18)    0 to 3,119.52
+VSS     1                             2,382.00                                     4.32 to 2,438.22
+VDD     1                             2,390.00                                     4.32 to 2,438.22
 ======= ============================= ============================================ =========================
 
 Every full strap ends in a 2.0 x 2.2 um pin box at the west edge and another at the east edge, which makes 94 VDD and
@@ -193,10 +192,10 @@ own run:
 =================================== ========================================================= ==========
 Figure                              Value                                                     Run
 =================================== ========================================================= ==========
-Power, workload, typical corner     57.3 mW (about 48 mA at 1.2 V), 9.30 mW of it in each     signoff-4
-                                    partition
-Static drop inside the top          VSS 0.142% (1.70 mV), VDD 0.084% (1.01 mV)                signoff-4
-Static drop inside a partition      VSS 0.072%, VDD 0.071%                                    signoff-3
+Power, workload, typical corner     57.3 mW (about 48 mA at 1.2 V), 9.30 mW of it in          make-signoff-5
+                                    each partition
+Static drop inside the top          VSS 0.123% (1.48 mV), VDD 0.115% (1.38 mV)                make-signoff-5
+Static drop inside a partition      VSS 0.068% (0.82 mV), VDD 0.069% (0.83 mV)                make-signoff-5
 Drop along one full strap           about 4 mV (0.3%) at its middle, fed at both ends,        derived
                                     or about 16 mV (1.3%) at its far end, fed at one end
 =================================== ========================================================= ==========
@@ -213,18 +212,18 @@ Scan chains
 ~~~~~~~~~~~
 
 Scan is full and mux-D. Every register of the block is an ``sg13g2_sdfrbpq`` scan flop on one of ten chains, and
-every chain stays inside one clock domain. The top's database (top-eco-1) shows each of chains 0 to 7 passing
+every chain stays inside one clock domain. The top's database shows each of chains 0 to 7 passing
 through exactly one partition with no top register on it. Their lengths are counted in the partition's database
-(carrier-eco-1), which all four instances share.
+(carrier-eco-2), which all four instances share.
 
 =============== ================================= ============= ====================== ==============
 Chain           Ports                             Clock         Registers              Counted in
 =============== ================================= ============= ====================== ==============
-2c (c = 0 to 3) ``scan_in[2c]``, ``scan_out[2c]`` ``clk_demod`` 1,706 in ``u_carc``    carrier-eco-1
-2c + 1          ``scan_in[2c+1]``,                ``clk_demod`` 1,707 in ``u_carc``    carrier-eco-1
+2c (c = 0 to 3) ``scan_in[2c]``, ``scan_out[2c]`` ``clk_demod`` 1,706 in ``u_carc``    carrier-eco-2
+2c + 1          ``scan_in[2c+1]``,                ``clk_demod`` 1,707 in ``u_carc``    carrier-eco-2
                 ``scan_out[2c+1]``
-8               ``scan_in[8]``, ``scan_out[8]``   ``clk_demod`` 5,980 at the top       top-eco-1
-9               ``scan_in[9]``, ``scan_out[9]``   ``clk_fab``   154 at the top         top-eco-1
+8               ``scan_in[8]``, ``scan_out[8]``   ``clk_demod`` 5,980 at the top       make-signoff-5
+9               ``scan_in[9]``, ``scan_out[9]``   ``clk_fab``   154 at the top         make-signoff-5
 =============== ================================= ============= ====================== ==============
 
 That is 6,134 registers at the top and 3,413 in each partition, every one of them on a chain. Chain 8 sets the
@@ -259,8 +258,8 @@ while the chains shift. In test mode the demod state seen in ``clk_fab`` is rese
 state seen in ``clk_demod`` by ``rst_demod_n``. The partitions have a ``test_mode`` pin but do not use it. No clock is
 multiplexed, and the tester clocks the block through ``clk_demod`` and ``clk_fab``.
 
-Clock gates are ``sg13g2_slgcp_1`` cells behind the ``clock_gate`` wrapper, 135 at the top (top-eco-1) and 55 in
-each partition (carrier-eco-1). The SCE input of every one of them traces back to ``scan_en`` in both layouts. A high
+Clock gates are ``sg13g2_slgcp_1`` cells behind the ``clock_gate`` wrapper, 135 at the top and 55 in
+each partition. The SCE input of every one of them traces back to ``scan_en`` in both layouts. A high
 ``scan_en`` therefore opens every gate, and every register behind a gate shifts. ``test_mode`` does not touch the
 gates, and in a capture each gate follows its functional enable.
 
@@ -363,7 +362,8 @@ parasitics, at every arc and every corner. ``make compare-views`` does it for th
 ``sg13g2_buf_2``. Both accept differences from -0.100 ns to +0.010 ns. An optimistic arc can hide a miss in the
 modem top, so the model may be at most 10 ps optimistic. A pessimistic arc costs only margin, so it may be 100 ps
 pessimistic, about 1% of the ``clk_demod`` period. In run models-1, on the layouts of release 1.0, neither pair met
-the optimistic bound, and the release run of release 1.1 (make-signoff-4) gave the same figures:
+the optimistic bound, and the release run of release 1.1 (make-signoff-4) gave the same figures. On the current
+layouts (run make-signoff-5) both checks fail again, the top's pair up to +0.033 ns optimistic at the slow corner:
 
 ======= ============================== ==============================
 Corner  ``carrier_demod`` in the top   ``demod_top`` in the wrapper
@@ -413,5 +413,4 @@ The script fails and writes nothing in three cases: a list entry matches no cell
 the filter, or a cell of the slow Liberty falls under one of the rules without being listed. A new kit release
 therefore cannot bring in an unlisted cell unnoticed. The flow reads the standard-cell Liberty and LEF only from
 ``build/views``. Its GDS merge takes the kit's complete standard-cell GDS, so the banned-cell check of the layout
-checks reads the final netlist and the GDS of each level. It found no banned cell in either (carrier-eco-1,
-top-eco-1). You can build the same views for the modem top with ``make views``.
+checks reads the final netlist and the GDS of each level. It found no banned cell in either. You can build the same views for the modem top with ``make views``.

@@ -11,7 +11,10 @@ both levels rebuilt from their sources to GDS, their sign-off runs and every pro
 sign-off figures, and its layouts equal those of runs carrier-eco-1 and top-eco-3. Run make-signoff-2 is the closing
 run and release 1.0: ``make release`` from a clean clone of commit ``f671f18``, with every step passed. Run models-1
 builds the hand-off's model pairs on the layouts of release 1.0 and compares them with flat timing and the netlist.
-Run make-signoff-4 is release 1.1: ``make release`` from a clean clone of commit ``2eeb12d``.
+Run make-signoff-4 is release 1.1: ``make release`` from a clean clone of commit ``2eeb12d``. Run carrier-eco-2 is
+the partition's ECO by query on the netlist with the corrected Q short-PN feedback, and run make-signoff-5 is
+``make signoff`` from a clean clone of commit ``92695f5``, which rebuilt both levels with it and recorded their
+sign-off figures.
 
 ================ ============= ========= ======== ======== ========= ======== ======= ========== ==========
 Run              Level         Stage     WNS (ns) TNS (ns) Hold (ns) Overflow DRC     Area (um2) Cells
@@ -46,4 +49,7 @@ make-signoff-2   carrier_demod sign-off  +0.481   0.000    +0.051    0        0 
 make-signoff-2   demod_top     sign-off  +0.217   0.000    +0.069    0        0       802,725    45,200
 make-signoff-4   carrier_demod sign-off  +0.481   0.000    +0.051    0        0       387,741    18,385
 make-signoff-4   demod_top     sign-off  +0.217   0.000    +0.069    0        0       802,725    45,200
+carrier-eco-2    carrier_demod routed    +0.26    0.000    -0.01     0        0       386,767    18,272
+make-signoff-5   carrier_demod sign-off  +0.324   0.000    +0.023    0        0       386,767    18,272
+make-signoff-5   demod_top     sign-off  +0.166   0.000    +0.073    0        0       831,282    47,086
 ================ ============= ========= ======== ======== ========= ======== ======= ========== ==========

@@ -7,32 +7,28 @@ slot buffer. The shared top (`demod_top`) tests every slot against preamble hypo
 decovers the data of each detected packet and streams it to the turbo decoder. Control is through an AHB-Lite
 register port. The design has 14 SRAMs: three in each partition and two at the top.
 
-<img src="runs/img/top_eco_3.png" alt="demod_top, final layout" width="560">
+<img src="runs/img/top_eco_3.png" alt="demod_top, layout of release 1.1" width="560">
 
 The picture shows the final top (four partitions west, the top column east with the two elastic-buffer SRAMs at its
-south-east, the trim-fuse keep-out at the north-east corner). It was drawn from run `top-eco-3`; the clean run
-`make-signoff-1` rebuilt the same layout and drew a picture equal to it byte for byte, and run `make-signoff-2`
-rebuilt the same netlists and parasitics again.
+south-east, the trim-fuse keep-out at the north-east corner). It was drawn from run `top-eco-3`, the top of release 1.1; the
+current top of run `make-signoff-5` has the same floorplan, and no picture of it is committed yet.
 
-**Status.** The design is closed. The figures below come from run `make-signoff-2`: `make release` in a fresh clone
-of commit `f671f18` with an empty `build/`, which rebuilt both levels from their sources to GDS and passed every step
-in 154 minutes: SIGNOFF PASS at `carrier_demod` and at `demod_top` with the release bars and every figure within the
-committed record, and every project check (scan shift through all ten chains, four-state, flat timing with the clock
-balance, hold share, banned cells and floorplan targets, IR-drop share, stricter antenna deck, hand-off views and the
-integrator check, and each check's test on bad inputs). The run before it, `make-signoff-1` on commit `67b17b6`, gave
-the same verdicts and layouts, but five of its steps were marked FAIL (a driver that misread the verdict lines, power
-compared with a record from before a partition bench change, and a stale bad input in a test); its record gives the
-causes and fixes. Run `make-signoff-4` (release 1.1, commit `2eeb12d`) rebuilt the same layouts, gave SIGNOFF PASS
-at both levels with the release bars again and adds the hand-off's early and late timing models with their checks.
-Open: the project's
-checks that still fail stand in `signoff/pending` with their figures: the placed-cell count against the estimate,
-the cell table's hierarchical synthesis against the flat one, and the partition's and the top's model pairs, which
-are up to 0.043 ns optimistic against flat timing where 0.010 ns is allowed, so the hand-off still needs a waiver
-for them. Flat timing over both levels is the hold sign-off across the partition boundary. The tool did not check
-metal density at either level.
+**Status.** The figures below come from run `make-signoff-5`: `make signoff` in a fresh clone
+of commit `92695f5` with an empty `build/`, which rebuilt both levels from their sources to GDS, with the Q short-PN
+feedback of the air interface, and ran both sign-off runs and every project check. Both levels gave SIGNOFF PASS (`carrier_demod: 28 passed`,
+`demod_top: 29 passed`, with `--record`), and every project check passed but flat timing, which misses setup by
+0.040 ns on the demod reset's recovery into a partition (`flat_timing` in `signoff/pending`), and the two model
+pairs' checks. The design is therefore not signed off at this commit, and no release was made from it. Its sign-off
+figures are the committed record (`runs/signoff.csv`). Open: the project's checks that still fail stand in
+`signoff/pending` with their figures: the placed-cell count against the estimate, the cell table's hierarchical
+synthesis against the flat one, and the partition's and the top's model pairs, which are optimistic against flat
+timing by more than the 0.010 ns allowed, so the hand-off still needs a waiver for them. Flat timing over both levels
+is the hold sign-off across the partition boundary. The tool did not check metal density at either level.
 
 **RTL freeze.** The RTL is frozen at commit `e2bffc5` ("Select each bank's input vector from a local register"). After it, an RTL change needs a reason from a report, a
-review or a failing test, named in its commit.
+review or a failing test, named in its commit. Two changes followed it: the Q short-PN feedback of the air interface
+(`38c2c63`, which changes the partition's netlist) and the read-to-energy assertion after a demod reset shorter than
+its look-back (`923cd00`, assertion logic only, which synthesis removes).
 
 ## Targets
 
@@ -41,23 +37,23 @@ with 5% OCV; hold is at the fast corner, 1.32 V, -40 C.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Demod clock | 117.96 MHz (8.477 ns) | partition: setup +0.481 ns; top: +0.217 ns; flat over both levels: +0.005 ns | make-signoff-2 |
-| Hold | 0 | partition: +0.051 ns at the fast corner; top: +0.069 ns; flat over both levels: +0.024 ns | make-signoff-2 |
-| Partition clock insertion | 3.0 ns at slow | 1.86 ns mean, 0.28 ns skew (SRAMs 0.37 to 0.57 ns early in runs carrier-eco-1 and signoff-3, on the same layout) | make-signoff-2 |
-| Transforms of both banks per 1,000 cycles | at least 1,000 | 1000 | make-signoff-2 (top bench, workload run) |
-| Sample overruns at 1.2288 Mcps | 0 | 0 at both levels | make-signoff-2 (workload runs) |
-| Placed cells over all levels | about 79,000 | 104,515 placed (4 x 16,383 + 38,983), 118,740 in the final layouts (4 x 18,385 + 45,200) | make-signoff-2 |
-| Starting utilization | 52% partition, 54% top | 52.3% (partition), 53.1% (top column) | make-signoff-2 |
-| Die aspect | 1.3:1 | 1.3000 (3,120.5 x 2,400.3 um); die area 1,346,650 um2 (partition) and 7,490,088 um2 (top) against 1,355,000 and 7,500,000 | make-signoff-2 |
-| Banned cells | 0 | 0 in both final netlists and GDS | make-signoff-2 |
-| Static IR drop | 3% per rail (2.0% partition, 1.0% top) | partition 0.072%, top 0.1065%, 0.179% added over the levels | make-signoff-2 |
-| Hold buffers | under 10% of cell area | partition 3.65%, top 4.46% | make-signoff-2 |
-| Routing, DRC, LVS | clean | partition: 0 router violations, DRC 0, LVS clean; top: 0 router violations, DRC 0, LVS clean (density not checked) | make-signoff-2 |
-| Scan chains | every chain shifts | both final netlists: all ten chains, 0 mismatches | make-signoff-2 |
-| Coverage | 90% lines and branches | partition 99.4% / 98.9%, top 98.1% / 96.0% | make-signoff-2 |
-| Mutants | 85% of 30, 70% of 20 | partition 30 / 30 and 18 / 20, top 28 / 30 and 18 / 20 | make-signoff-2 |
-| Clock balance between the levels | within 0.1 ns | partitions' registers -0.031 to +0.091 ns from the top's mean (slow), -0.006 to +0.044 ns (fast) | make-signoff-2 |
-| Fuse keep-out | no cells, no routing below TopMetal2 | 0 cells or shapes below TopMetal2, the row under it empty, abstract open there | make-signoff-2 |
+| Demod clock | 117.96 MHz (8.477 ns) | partition: setup +0.324 ns; top: +0.166 ns; flat over both levels: -0.040 (the demod reset's recovery into u_car1, see signoff/pending) ns | make-signoff-5 |
+| Hold | 0 | partition: +0.023 ns at the fast corner; top: +0.073 ns; flat over both levels: +0.017 ns | make-signoff-5 |
+| Partition clock insertion | 3.0 ns at slow | 1.83 ns mean, 0.37 ns skew | make-signoff-5 |
+| Transforms of both banks per 1,000 cycles | at least 1,000 | 1000 | make-signoff-5 (top bench, workload run) |
+| Sample overruns at 1.2288 Mcps | 0 | 0 at both levels | make-signoff-5 (workload runs) |
+| Placed cells over all levels | about 79,000 | 104,527 placed (4 x 16,362 + 39,079), 120,174 in the final layouts (4 x 18,272 + 47,086) | make-signoff-5 |
+| Starting utilization | 52% partition, 54% top | 52.3% (partition), 53.2% (top column) | make-signoff-5 |
+| Die aspect | 1.3:1 | 1.3017 (3,119.5 x 2,396.5 um); die area 1,346,376 um2 (partition) and 7,475,993 um2 (top) against 1,355,000 and 7,500,000 | make-signoff-5 |
+| Banned cells | 0 | 0 in both final netlists and GDS | make-signoff-5 |
+| Static IR drop | 3% per rail (2.0% partition, 1.0% top) | partition 0.069%, top 0.123%, 0.193% added over the levels | make-signoff-5 |
+| Hold buffers | under 10% of cell area | partition 3.11%, top 7.05% | make-signoff-5 |
+| Routing, DRC, LVS | clean | partition: 0 router violations, DRC 0, LVS clean; top: 0 router violations, DRC 0, LVS clean (density not checked) | make-signoff-5 |
+| Scan chains | every chain shifts | both final netlists: all ten chains, 0 mismatches | make-signoff-5 |
+| Coverage | 90% lines and branches | partition 99.4% / 98.9%, top 98.1% / 96.0% | make-signoff-5 |
+| Mutants | 85% of 30, 70% of 20 | partition 30 / 30 and 18 / 20, top 28 / 30 and 18 / 20 | make-signoff-5 |
+| Clock balance between the levels | within 0.1 ns | partitions' registers within +0.029 ns of the top's mean (slow) and +0.025 ns (fast) | make-signoff-5 |
+| Fuse keep-out | no cells, no routing below TopMetal2 | 0 cells or shapes below TopMetal2, every layer below TopMetal2 blocked there | make-signoff-5 |
 
 ## Release 1.0
 
@@ -85,6 +81,16 @@ needs a waiver of 0.045 ns on hold and late clock-to-output, which the integrati
 from release 1.0 (placed cells, cell table). Flat timing over both levels stays the hold sign-off across the
 partition boundary. Release 1.0 stays buildable at commit `f671f18`.
 
+## Current state after release 1.1
+
+The Q short-PN generator's feedback now follows the air interface's polynomial (release 1.1 despread a real forward
+link to noise), the read-to-energy assertion leaves out reads issued before a short demod reset, the partition bench
+has the test `short_pn` and the top bench the run `demod_reset_short`, the bank-throughput bar is 1,000 transforms per
+1,000 cycles, and the partition's routed ECO finds its repairs by query. Both levels were laid out again from
+synthesis (run `make-signoff-5`). Release 1.1 stays buildable at commit `2eeb12d` and release 1.0 at `f671f18`; the
+partition ECO of those releases, which names its repairs for their layout, is kept as
+`eco/release-1/carrier_eco.tcl` and runs at commit `2eeb12d` (as `flow/scripts/carrier_eco.tcl`).
+
 ## Layout of the repository
 
 | Folder | Content |
@@ -99,6 +105,7 @@ partition boundary. Release 1.0 stays buildable at commit `f671f18`.
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `doc/` | specification, interface, design review, verification, integration notes |
 | `runs/` | run table, run records, layout pictures and the recorded sign-off figures (`signoff.csv`) |
+| `eco/` | ECO scripts of earlier releases that the current layouts no longer need, outside the build and CI |
 
 ## Tools
 
@@ -126,6 +133,7 @@ The test command is `make test`, which `.ci/run` calls.
 | `make ir-share`, `make antenna-strict-carrier`, `make antenna-strict-top`, `make cell-table` | IR drop of both levels added against the 3% rail budget, the kit's antenna deck made stricter on each final GDS, the cells by unit of the specification |
 | `make scan-shift-test`, `make flat-timing-test`, `make hold-share-test`, `make ir-share-test`, `make antenna-strict-test`, `make handoff-check-test`, `make integrator-check-test`, `make compare-views-test` | each of those checks on bad inputs, which must fail |
 | `signoff run signoff/carrier_demod.toml`, then `signoff run signoff/demod_top.toml` | whole sign-off, partition first |
+| `make layout-figures` | placements, pin spans, top-metal straps and clock gates of both final layouts, for the integration notes |
 | `make bench`, `make mutants`, `make early`, `make four-state`, `make energy-sum-test` | single steps |
 
 A layout stage starts again when the content of its level's flow settings, hooks or constraints changes (a digest in
