@@ -195,11 +195,14 @@ TOP_ECO_INPUTS = flow/scripts/top_eco.tcl $(addprefix $(TOP_RESULTS)/,6_final.od
 TOP_ECO_FLOW = $(MAKE) -C $(FLOW_HOME) --no-print-directory NUM_CORES=$(FLOW_THREADS) \
   DESIGN_CONFIG=$(CURDIR)/flow/demod_top/config.mk WORK_HOME=$(TOP_WORK) FLOW_VARIANT=eco
 TOP_ECO_HOLD_MARGIN = 0.04
-TOP_ECO_SETUP_MARGIN = 0.05
+# The ECO times the top from the flow's extraction before its own reroute; flat timing of the finished layout, from a
+# fresh extraction, read the worst top path 0.09 ns below the ECO's last figure (run make-signoff-5). The setup margin
+# covers that.
+TOP_ECO_SETUP_MARGIN = 0.15
 
 .PHONY: demod_top-eco demod_top-eco-run
 demod_top-eco: demod_top-final
-	@digest=$$(cat $(TOP_ECO_INPUTS) | sha256sum | cut -c1-16); \
+	@digest=$$({ cat $(TOP_ECO_INPUTS); echo "margins $(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_SETUP_MARGIN)"; } | sha256sum | cut -c1-16); \
 	if [ "$$digest" = "$$(cat $(TOP_FINAL)/inputs.digest 2>/dev/null)" ]; then \
 	  echo "top ECO up to date"; \
 	else \
