@@ -242,5 +242,43 @@ foreach index $indices {
   }
   progress "data slew $data_slew and load $load done"
 }
+
+# Repeat the first point with the reference clock driver on the clock pins. An ideal edge at the pin misses the
+# driver's resistance charging the whole clock net, which delays the first clock buffers in any real context.
+if {[lindex $indices 0] == 0} {
+  set driver $::env(CHAR_CLOCK_DRIVER)
+  set driver_slew $::env(CHAR_CLOCK_DRIVER_SLEW)
+  set data_slew [lindex $data_slews 0]
+  set load [lindex $loads 0]
+  if {$annotated != 0} {
+    annotate [lindex $load_spefs 1]
+  }
+  set_input_transition $data_slew [get_ports $timed_inputs]
+  set_driving_cell -lib_cell $driver -pin X -input_transition_rise $driver_slew -input_transition_fall $driver_slew \
+    [get_ports $clock_ports]
+  foreach name $timed_inputs {
+    set port [get_ports $name]
+    foreach edge {rise fall} {
+      set setup [get_property $port slack_max_$edge]
+      set hold [get_property $port slack_min_$edge]
+      if {[finite $setup]} {
+        puts $file "driven setup $name $edge $data_slew [format %.6f [expr {[period $name] - $setup}]]"
+      }
+      if {[finite $hold]} {
+        puts $file "driven hold $name $edge $data_slew [format %.6f [expr {-$hold}]]"
+      }
+    }
+  }
+  foreach name $timed_outputs {
+    set port [get_ports $name]
+    foreach edge {rise fall} {
+      set late [expr {([period $name] - [get_property $port slack_max_$edge]) / [dict get $derates late]}]
+      set early [expr {[get_property $port slack_min_$edge] / [dict get $derates early]}]
+      puts $file "driven output $name $edge $load [format %.6f $early] [format %.6f $late]"
+    }
+  }
+  puts $file "driver $driver $driver_slew"
+  progress "clock pins driven by $driver at $driver_slew ns"
+}
 close $file
 progress "wrote [file tail $out] in $pass passes"

@@ -210,6 +210,7 @@ model_clock_slews="0.02 0.06 0.12 0.2 0.3 0.45 0.7"
 model_data_slews="0.01 0.05 0.12 0.25 0.45 0.7 1.0 1.4 2.0"
 model_loads="0.001 0.005 0.012 0.025 0.05 0.1 0.2 0.35 0.6"
 partitions="u_car0 u_car1 u_car2 u_car3"
+driver_slew=0.05
 clock_driver() {
   if [ "$1" = carrier_demod ]; then echo sg13g2_buf_8; else echo sg13g2_buf_2; fi
 }
@@ -281,7 +282,7 @@ for level in $levels; do
       CHAR_DESIGN=$level CHAR_CORNER=$corner CHAR_OUT=$logs/${level}_$corner.ports.$part CHAR_POINTS="${points//,/ }" \
         CHAR_LIBERTY="$(liberty carrier_demod $corner)" CHAR_NETLISTS="$netlists" CHAR_LOAD_SPEFS="$load_spefs" \
         CHAR_INSTANCE_SPEFS="$instance_spefs" CHAR_SDC=$logs/$level.model.sdc CHAR_CLOCK_SLEWS="$model_clock_slews" \
-        CHAR_DATA_SLEWS="$model_data_slews" session ${level}_characterize_${corner}_$part sta \
+        CHAR_DATA_SLEWS="$model_data_slews" CHAR_CLOCK_DRIVER=$(clock_driver $level) CHAR_CLOCK_DRIVER_SLEW=$driver_slew session ${level}_characterize_${corner}_$part sta \
         scripts/handoff/characterize.tcl &
       started+=($!)
     done
@@ -302,7 +303,7 @@ for level in $levels; do
         --verilog "$logs/${level}_$corner.probe.v" --out-spef "$logs/${level}_$corner.probe.spef" \
         > "$logs/${level}_probe_$corner.log" 2>&1 || { cat "$logs/${level}_probe_$corner.log"; exit 1; }
       PROBE_LIBERTY="$(liberty $level $corner)" PROBE_VERILOG=$logs/${level}_$corner.probe.v \
-        PROBE_SPEF=$logs/${level}_$corner.probe.spef PROBE_SLEW=0.05 PROBE_OUT=$logs/${level}_$corner.effective \
+        PROBE_SPEF=$logs/${level}_$corner.probe.spef PROBE_SLEW=$driver_slew PROBE_OUT=$logs/${level}_$corner.effective \
         session ${level}_probe_$corner sta scripts/handoff/pin_probe.tcl || exit 1
       python3 scripts/handoff/write_model.py --measurements "$logs/${level}_$corner.ports" --design $level \
         --effective "$logs/${level}_$corner.effective" --clock-driver $(clock_driver $level) --data-driver sg13g2_buf_2 \

@@ -18,6 +18,8 @@ def read_measurements(path):
     budgets = {}
     checks = defaultdict(dict)
     outputs = defaultdict(dict)
+    driven = {}
+    driver = None
     with open(path) as file:
         for number, line in enumerate(file, 1):
             fields = line.split()
@@ -36,6 +38,14 @@ def read_measurements(path):
                 elif kind in ("setup", "hold") and len(fields) == 6:
                     name, edge, clock_slew, data_slew, value = fields[1:]
                     checks[(name, kind, edge)][(float(clock_slew), float(data_slew))] = float(value)
+                elif kind == "driven" and fields[1] in ("setup", "hold") and len(fields) == 6:
+                    check, name, edge, data_slew, value = fields[1:]
+                    driven[(name, check, edge)] = (float(data_slew), float(value))
+                elif kind == "driven" and fields[1] == "output" and len(fields) == 7:
+                    name, edge, load, early, late = fields[2:]
+                    driven[(name, "output", edge)] = (float(load), float(early), float(late))
+                elif kind == "driver" and len(fields) == 3:
+                    driver = (fields[1], float(fields[2]))
                 elif kind == "output" and len(fields) == 9:
                     name, edge, clock_slew, load = fields[1:5]
                     early, late, slew_early, slew_late = map(float, fields[5:])
@@ -44,7 +54,56 @@ def read_measurements(path):
                     raise ValueError("unknown record")
             except ValueError as error:
                 fail(f"{path}:{number}: cannot read '{line.strip()}' ({error})")
-    return ports, clocks, capacitance, budgets, checks, outputs
+    return ports, clocks, capacitance, budgets, checks, outputs, driven, driver
+
+
+def driver_tables(path, cell):
+    """Rising delay and transition tables of a buffer's output X, from a cell library"""
+    text = open(path).read()
+    found = re.search(rf'^\s*cell\s*\(\s*"?{cell}"?\s*\)', text, re.M)
+    if not found:
+        fail(f"no cell {cell} in {path}")
+    following = re.search(r"^\s*cell\s*\(", text[found.end():], re.M)
+    body = text[found.end():found.end() + following.start()] if following else text[found.end():]
+    pin = re.search(r'\bpin\s*\(\s*"?X"?\s*\)', body)
+    if not pin:
+        fail(f"no pin X in {cell} of {path}")
+    tables = {}
+    for kind in ("cell_rise", "rise_transition"):
+        block = re.search(kind + r"\s*\([^)]*\)\s*\{(.*?)\}", body[pin.end():], re.S)
+        if not block:
+            fail(f"no {kind} for {cell}/X in {path}")
+        block = block.group(1)
+        first = [float(value) for value in re.search(r'index_1\s*\(\s*"([^"]*)"', block).group(1).split(",")]
+        second = [float(value) for value in re.search(r'index_2\s*\(\s*"([^"]*)"', block).group(1).split(",")]
+        values = [[float(value) for value in row.split(",")]
+                  for row in re.findall(r'"([^"]*)"', re.search(r"values\s*\((.*?)\)\s*;", block, re.S).group(1))]
+        tables[kind] = (first, second, values)
+    return tables
+
+
+def segment(points, value):
+    """Index of the interval that interpolates or extrapolates at value"""
+    index = 0
+    while index < len(points) - 2 and value > points[index + 1]:
+        index += 1
+    return index
+
+
+def lookup(table, first, second):
+    """Bilinear table value, extrapolated linearly beyond the indices as a timer does"""
+    x, y, values = table
+    i, j = segment(x, first), segment(y, second)
+    u = (first - x[i]) / (x[i + 1] - x[i])
+    v = (second - y[j]) / (y[j + 1] - y[j])
+    return ((1 - u) * (1 - v) * values[i][j] + u * (1 - v) * values[i + 1][j]
+            + (1 - u) * v * values[i][j + 1] + u * v * values[i + 1][j + 1])
+
+
+def along(points, values, value):
+    """Linear interpolation of a measured row, extrapolated from the end intervals"""
+    i = segment(points, value)
+    return values[i] + (values[i + 1] - values[i]) * (value - points[i]) / (points[i + 1] - points[i])
 
 
 def grid(points, first, second, name):
@@ -100,9 +159,11 @@ def main():
     clock_slews = [float(value) for value in args.clock_slews.split()]
     data_slews = [float(value) for value in args.data_slews.split()]
     loads = [float(value) for value in args.loads.split()]
-    ports, clocks, capacitance, budgets, checks, outputs = read_measurements(args.measurements)
+    ports, clocks, capacitance, budgets, checks, outputs, driven, driver = read_measurements(args.measurements)
     if not ports or not clocks:
         fail(f"{args.measurements} names no ports or no clocks")
+    if driver is None or driver[0] != args.clock_driver:
+        fail(f"{args.measurements} has no clock-pin pass with the clock driver {args.clock_driver}")
     clock_pins = {pin: name for name, (pin, _) in clocks.items()}
     effective = {}
     for number, line in enumerate(open(args.effective), 1):
@@ -110,6 +171,59 @@ def main():
         if len(fields) != 4 or fields[0] != "effective":
             fail(f"{args.effective}:{number}: cannot read '{line.strip()}'")
         effective[fields[1]] = (float(fields[2]), float(fields[3]))
+
+    # Move each arc by what the clock driver's pass measured beyond the ideal edge at the pin. The reader adds the
+    # driver's delay into the pin's capacitance and looks the arc up at the slew it gives, so both are taken off.
+    tables = driver_tables(args.cell_liberty, args.clock_driver)
+    driver_slew = driver[1]
+    readers = {}
+    for clock, (pin, _) in clocks.items():
+        if pin not in effective:
+            fail(f"no effective capacitance for the clock pin {pin}")
+        for side, choose in (("early", min), ("late", max)):
+            load = choose(effective[pin])
+            delay = lookup(tables["cell_rise"], driver_slew, load) - lookup(tables["cell_rise"], driver_slew, 0.0)
+            readers[(clock, side)] = (delay, lookup(tables["rise_transition"], driver_slew, load))
+    shifts = {}
+    for (name, kind, edge), measured in driven.items():
+        if name not in budgets:
+            fail(f"clock driver measurement on {name}, which has no budget")
+        reader = {side: readers[(budgets[name], side)] for side in ("early", "late")}
+        if kind in ("setup", "hold"):
+            data_slew, value = measured
+            points = checks.get((name, kind, edge), {})
+            row = [points.get((slew, data_slew)) for slew in clock_slews]
+            side, factor = ("early", -0.95) if kind == "setup" else ("late", 1.05)
+            if None in row:
+                fail(f"{kind} {edge} of {name} has no ideal-edge row at data slew {data_slew}")
+            delay, slew = reader[side]
+            shifts[(name, kind, edge)] = value - along(clock_slews, row, slew) - factor * delay
+        else:
+            load, early, late = measured
+            points = outputs.get((name, edge), {})
+            row = [points.get((slew, load)) for slew in clock_slews]
+            if None in row:
+                fail(f"clock-to-output {edge} of {name} has no ideal-edge row at load {load}")
+            shift = []
+            for position, side, value in ((0, "early", early), (1, "late", late)):
+                delay, slew = reader[side]
+                shift.append(value - along(clock_slews, [point[position] for point in row], slew) - delay)
+            shifts[(name, "output", edge)] = tuple(shift)
+    for key in list(checks) + [(name, "output", edge) for (name, edge) in outputs]:
+        if key not in shifts:
+            fail(f"no clock driver measurement for {' '.join(key)}")
+    for (name, kind, edge), points in checks.items():
+        for point in points:
+            points[point] += shifts[(name, kind, edge)]
+    for (name, edge), points in outputs.items():
+        early_shift, late_shift = shifts[(name, "output", edge)]
+        for point, (early, late, slew_early, slew_late) in points.items():
+            points[point] = (early + early_shift, late + late_shift, slew_early, slew_late)
+    for kind in ("setup", "hold", "output"):
+        moved = [value for (_, what, _), value in shifts.items() if what == kind]
+        moved = [value for entry in moved for value in (entry if isinstance(entry, tuple) else (entry,))]
+        if moved:
+            print(f"write_model: {kind} arcs moved by {min(moved):+.4f} to {max(moved):+.4f} ns for the clock driver")
 
     # Cell area from the abstract, operating point from the corner's cell library
     size = re.search(r"^\s*SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)\s*;", open(args.lef).read(), re.M)
@@ -217,6 +331,8 @@ def main():
             "   A timed input's capacitance is the effective load of its net for a reference driver with a 0.05 ns",
             f"   input edge ({args.clock_driver} on a clock pin, {args.data_driver} elsewhere), the least of rise and",
             "   fall in the early file and the largest in the late one. Other inputs carry their net's total.",
+            f"   Arcs count from a clock pin driven by {args.clock_driver} with a {driver[1]:g} ns input edge, less that driver's",
+            "   delay into the pin's capacitance, and hold their clock-pin slew dependence from an ideal edge at the pin.",
             f"   Clock-pin slew {clock_slews[0]:g} to {clock_slews[-1]:g} ns, data slew {data_slews[0]:g} to "
             f"{data_slews[-1]:g} ns, output load {loads[0]:g} to {loads[-1]:g} pF. */",
             f"library ({library}) {{",
