@@ -243,32 +243,31 @@ foreach index $indices {
   progress "data slew $data_slew and load $load done"
 }
 
-# Repeat the first point with the reference clock driver on the clock pins. An ideal edge at the pin misses the
-# driver's resistance charging the whole clock net, which delays the first clock buffers in any real context.
+# Repeat the first point with the reference drivers on the timed inputs. An ideal edge at a pin misses the driver's
+# resistance charging the whole port net, which delays the first cells inside in any real context.
 if {[lindex $indices 0] == 0} {
-  set driver $::env(CHAR_CLOCK_DRIVER)
-  set driver_slew $::env(CHAR_CLOCK_DRIVER_SLEW)
-  set data_slew [lindex $data_slews 0]
-  set load [lindex $loads 0]
+  set driver_slew $::env(CHAR_DRIVER_SLEW)
   if {$annotated != 0} {
     annotate [lindex $load_spefs 1]
   }
-  set_input_transition $data_slew [get_ports $timed_inputs]
-  set_driving_cell -lib_cell $driver -pin X -input_transition_rise $driver_slew -input_transition_fall $driver_slew \
-    [get_ports $clock_ports]
+  foreach {driver ports} [list $::env(CHAR_CLOCK_DRIVER) $clock_ports $::env(CHAR_DATA_DRIVER) $timed_inputs] {
+    set_driving_cell -lib_cell $driver -pin X -input_transition_rise $driver_slew -input_transition_fall $driver_slew \
+      [get_ports $ports]
+  }
   foreach name $timed_inputs {
     set port [get_ports $name]
     foreach edge {rise fall} {
       set setup [get_property $port slack_max_$edge]
       set hold [get_property $port slack_min_$edge]
       if {[finite $setup]} {
-        puts $file "driven setup $name $edge $data_slew [format %.6f [expr {[period $name] - $setup}]]"
+        puts $file "driven setup $name $edge [format %.6f [expr {[period $name] - $setup}]]"
       }
       if {[finite $hold]} {
-        puts $file "driven hold $name $edge $data_slew [format %.6f [expr {-$hold}]]"
+        puts $file "driven hold $name $edge [format %.6f [expr {-$hold}]]"
       }
     }
   }
+  set load [lindex $loads 0]
   foreach name $timed_outputs {
     set port [get_ports $name]
     foreach edge {rise fall} {
@@ -277,8 +276,8 @@ if {[lindex $indices 0] == 0} {
       puts $file "driven output $name $edge $load [format %.6f $early] [format %.6f $late]"
     }
   }
-  puts $file "driver $driver $driver_slew"
-  progress "clock pins driven by $driver at $driver_slew ns"
+  puts $file "drivers $::env(CHAR_CLOCK_DRIVER) $::env(CHAR_DATA_DRIVER) $driver_slew"
+  progress "inputs driven by their reference drivers at $driver_slew ns"
 }
 close $file
 progress "wrote [file tail $out] in $pass passes"

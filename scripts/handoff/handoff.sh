@@ -211,6 +211,7 @@ model_data_slews="0.01 0.05 0.12 0.25 0.45 0.7 1.0 1.4 2.0"
 model_loads="0.001 0.005 0.012 0.025 0.05 0.1 0.2 0.35 0.6"
 partitions="u_car0 u_car1 u_car2 u_car3"
 driver_slew=0.05
+data_driver=sg13g2_buf_2
 clock_driver() {
   if [ "$1" = carrier_demod ]; then echo sg13g2_buf_8; else echo sg13g2_buf_2; fi
 }
@@ -282,7 +283,8 @@ for level in $levels; do
       CHAR_DESIGN=$level CHAR_CORNER=$corner CHAR_OUT=$logs/${level}_$corner.ports.$part CHAR_POINTS="${points//,/ }" \
         CHAR_LIBERTY="$(liberty carrier_demod $corner)" CHAR_NETLISTS="$netlists" CHAR_LOAD_SPEFS="$load_spefs" \
         CHAR_INSTANCE_SPEFS="$instance_spefs" CHAR_SDC=$logs/$level.model.sdc CHAR_CLOCK_SLEWS="$model_clock_slews" \
-        CHAR_DATA_SLEWS="$model_data_slews" CHAR_CLOCK_DRIVER=$(clock_driver $level) CHAR_CLOCK_DRIVER_SLEW=$driver_slew session ${level}_characterize_${corner}_$part sta \
+        CHAR_DATA_SLEWS="$model_data_slews" CHAR_CLOCK_DRIVER=$(clock_driver $level) CHAR_DATA_DRIVER=$data_driver \
+        CHAR_DRIVER_SLEW=$driver_slew session ${level}_characterize_${corner}_$part sta \
         scripts/handoff/characterize.tcl &
       started+=($!)
     done
@@ -297,7 +299,7 @@ for level in $levels; do
       # partition's clock pin, and the constraints' driving cell everywhere else
       {
         awk -v driver=$(clock_driver $level) '$1 == "clock" {print $3, driver}' "$logs/${level}_$corner.ports" | sort -u
-        awk '$1 == "setup" || $1 == "hold" {print $2}' "$logs/${level}_$corner.ports" | sort -u | awk '{print $1, "sg13g2_buf_2"}'
+        awk '$1 == "setup" || $1 == "hold" {print $2}' "$logs/${level}_$corner.ports" | sort -u | awk -v driver=$data_driver '{print $1, driver}'
       } > "$logs/${level}_$corner.probe_ports"
       python3 scripts/handoff/pin_probe.py --spef "$out/${level}_$corner.spef" --ports "$logs/${level}_$corner.probe_ports" \
         --verilog "$logs/${level}_$corner.probe.v" --out-spef "$logs/${level}_$corner.probe.spef" \
@@ -306,7 +308,7 @@ for level in $levels; do
         PROBE_SPEF=$logs/${level}_$corner.probe.spef PROBE_SLEW=$driver_slew PROBE_OUT=$logs/${level}_$corner.effective \
         session ${level}_probe_$corner sta scripts/handoff/pin_probe.tcl || exit 1
       python3 scripts/handoff/write_model.py --measurements "$logs/${level}_$corner.ports" --design $level \
-        --effective "$logs/${level}_$corner.effective" --clock-driver $(clock_driver $level) --data-driver sg13g2_buf_2 \
+        --effective "$logs/${level}_$corner.effective" --clock-driver $(clock_driver $level) --data-driver $data_driver \
         --corner $corner --corner-name "$(full_corner $corner)" --scale "$(scale $corner)" --lef "$(abstract $level)" \
         --cell-liberty "$views/sg13g2_stdcell_$(full_corner $corner).lib" --clock-slews "$model_clock_slews" \
         --data-slews "$model_data_slews" --loads "$model_loads" --early "$out/${level}_${corner}_early.lib" \

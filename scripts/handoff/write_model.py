@@ -38,14 +38,14 @@ def read_measurements(path):
                 elif kind in ("setup", "hold") and len(fields) == 6:
                     name, edge, clock_slew, data_slew, value = fields[1:]
                     checks[(name, kind, edge)][(float(clock_slew), float(data_slew))] = float(value)
-                elif kind == "driven" and fields[1] in ("setup", "hold") and len(fields) == 6:
-                    check, name, edge, data_slew, value = fields[1:]
-                    driven[(name, check, edge)] = (float(data_slew), float(value))
+                elif kind == "driven" and fields[1] in ("setup", "hold") and len(fields) == 5:
+                    check, name, edge, value = fields[1:]
+                    driven[(name, check, edge)] = float(value)
                 elif kind == "driven" and fields[1] == "output" and len(fields) == 7:
                     name, edge, load, early, late = fields[2:]
                     driven[(name, "output", edge)] = (float(load), float(early), float(late))
-                elif kind == "driver" and len(fields) == 3:
-                    driver = (fields[1], float(fields[2]))
+                elif kind == "drivers" and len(fields) == 4:
+                    driver = (fields[1], fields[2], float(fields[3]))
                 elif kind == "output" and len(fields) == 9:
                     name, edge, clock_slew, load = fields[1:5]
                     early, late, slew_early, slew_late = map(float, fields[5:])
@@ -58,7 +58,7 @@ def read_measurements(path):
 
 
 def driver_tables(path, cell):
-    """Rising delay and transition tables of a buffer's output X, from a cell library"""
+    """Delay and transition tables of a buffer's output X, from a cell library"""
     text = open(path).read()
     found = re.search(rf'^\s*cell\s*\(\s*"?{cell}"?\s*\)', text, re.M)
     if not found:
@@ -69,7 +69,7 @@ def driver_tables(path, cell):
     if not pin:
         fail(f"no pin X in {cell} of {path}")
     tables = {}
-    for kind in ("cell_rise", "rise_transition"):
+    for kind in ("cell_rise", "rise_transition", "cell_fall", "fall_transition"):
         block = re.search(kind + r"\s*\([^)]*\)\s*\{(.*?)\}", body[pin.end():], re.S)
         if not block:
             fail(f"no {kind} for {cell}/X in {path}")
@@ -98,6 +98,11 @@ def lookup(table, first, second):
     v = (second - y[j]) / (y[j + 1] - y[j])
     return ((1 - u) * (1 - v) * values[i][j] + u * (1 - v) * values[i + 1][j]
             + (1 - u) * v * values[i][j + 1] + u * v * values[i + 1][j + 1])
+
+
+def across(first, second, rows, x, y):
+    """Bilinear interpolation of a measured table, extrapolated from the end intervals"""
+    return along(first, [along(second, row, y) for row in rows], x)
 
 
 def along(points, values, value):
@@ -162,8 +167,8 @@ def main():
     ports, clocks, capacitance, budgets, checks, outputs, driven, driver = read_measurements(args.measurements)
     if not ports or not clocks:
         fail(f"{args.measurements} names no ports or no clocks")
-    if driver is None or driver[0] != args.clock_driver:
-        fail(f"{args.measurements} has no clock-pin pass with the clock driver {args.clock_driver}")
+    if driver is None or driver[:2] != (args.clock_driver, args.data_driver):
+        fail(f"{args.measurements} has no pass with the drivers {args.clock_driver} and {args.data_driver}")
     clock_pins = {pin: name for name, (pin, _) in clocks.items()}
     effective = {}
     for number, line in enumerate(open(args.effective), 1):
@@ -172,32 +177,36 @@ def main():
             fail(f"{args.effective}:{number}: cannot read '{line.strip()}'")
         effective[fields[1]] = (float(fields[2]), float(fields[3]))
 
-    # Move each arc by what the clock driver's pass measured beyond the ideal edge at the pin. The reader adds the
+    # Move each arc by what the pass with the reference drivers measured beyond the ideal edges. The reader adds each
     # driver's delay into the pin's capacitance and looks the arc up at the slew it gives, so both are taken off.
-    tables = driver_tables(args.cell_liberty, args.clock_driver)
-    driver_slew = driver[1]
-    readers = {}
-    for clock, (pin, _) in clocks.items():
+    clock_driver, data_driver, driver_slew = driver
+    tables = {clock_driver: driver_tables(args.cell_liberty, clock_driver)}
+    tables.setdefault(data_driver, driver_tables(args.cell_liberty, data_driver))
+
+    def reader(cell, pin, edge, side):
         if pin not in effective:
-            fail(f"no effective capacitance for the clock pin {pin}")
-        for side, choose in (("early", min), ("late", max)):
-            load = choose(effective[pin])
-            delay = lookup(tables["cell_rise"], driver_slew, load) - lookup(tables["cell_rise"], driver_slew, 0.0)
-            readers[(clock, side)] = (delay, lookup(tables["rise_transition"], driver_slew, load))
+            fail(f"no effective capacitance for {pin}")
+        load = (min if side == "early" else max)(effective[pin])
+        table = tables[cell]
+        delay = lookup(table[f"cell_{edge}"], driver_slew, load) - lookup(table[f"cell_{edge}"], driver_slew, 0.0)
+        return delay, lookup(table[f"{edge}_transition"], driver_slew, load)
+
     shifts = {}
     for (name, kind, edge), measured in driven.items():
         if name not in budgets:
-            fail(f"clock driver measurement on {name}, which has no budget")
-        reader = {side: readers[(budgets[name], side)] for side in ("early", "late")}
+            fail(f"driven measurement on {name}, which has no budget")
+        clock_pin = clocks[budgets[name]][0]
         if kind in ("setup", "hold"):
-            data_slew, value = measured
             points = checks.get((name, kind, edge), {})
-            row = [points.get((slew, data_slew)) for slew in clock_slews]
-            side, factor = ("early", -0.95) if kind == "setup" else ("late", 1.05)
-            if None in row:
-                fail(f"{kind} {edge} of {name} has no ideal-edge row at data slew {data_slew}")
-            delay, slew = reader[side]
-            shifts[(name, kind, edge)] = value - along(clock_slews, row, slew) - factor * delay
+            rows = grid(points, clock_slews, data_slews, f"{kind} {edge} of {name}")
+            # Setup takes the early clock and late data, hold the reverse
+            clock_side, data_side = ("early", "late") if kind == "setup" else ("late", "early")
+            clock_delay, clock_slew = reader(clock_driver, clock_pin, "rise", clock_side)
+            data_delay, data_slew = reader(data_driver, name, edge, data_side)
+            sign = 1 if kind == "setup" else -1
+            derate = {"early": 0.95, "late": 1.05}
+            shifts[(name, kind, edge)] = (measured - across(clock_slews, data_slews, rows, clock_slew, data_slew)
+                                          + sign * (derate[clock_side] * clock_delay - derate[data_side] * data_delay))
         else:
             load, early, late = measured
             points = outputs.get((name, edge), {})
@@ -206,7 +215,7 @@ def main():
                 fail(f"clock-to-output {edge} of {name} has no ideal-edge row at load {load}")
             shift = []
             for position, side, value in ((0, "early", early), (1, "late", late)):
-                delay, slew = reader[side]
+                delay, slew = reader(clock_driver, clock_pin, "rise", side)
                 shift.append(value - along(clock_slews, [point[position] for point in row], slew) - delay)
             shifts[(name, "output", edge)] = tuple(shift)
     for key in list(checks) + [(name, "output", edge) for (name, edge) in outputs]:
@@ -223,7 +232,7 @@ def main():
         moved = [value for (_, what, _), value in shifts.items() if what == kind]
         moved = [value for entry in moved for value in (entry if isinstance(entry, tuple) else (entry,))]
         if moved:
-            print(f"write_model: {kind} arcs moved by {min(moved):+.4f} to {max(moved):+.4f} ns for the clock driver")
+            print(f"write_model: {kind} arcs moved by {min(moved):+.4f} to {max(moved):+.4f} ns for the reference drivers")
 
     # Cell area from the abstract, operating point from the corner's cell library
     size = re.search(r"^\s*SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)\s*;", open(args.lef).read(), re.M)
@@ -331,8 +340,8 @@ def main():
             "   A timed input's capacitance is the effective load of its net for a reference driver with a 0.05 ns",
             f"   input edge ({args.clock_driver} on a clock pin, {args.data_driver} elsewhere), the least of rise and",
             "   fall in the early file and the largest in the late one. Other inputs carry their net's total.",
-            f"   Arcs count from a clock pin driven by {args.clock_driver} with a {driver[1]:g} ns input edge, less that driver's",
-            "   delay into the pin's capacitance, and hold their clock-pin slew dependence from an ideal edge at the pin.",
+            f"   Arcs count from pins driven by the reference drivers with a {driver[2]:g} ns input edge, less each driver's delay",
+            "   into the pin's capacitance, and hold their dependence on pin slew from ideal edges at the pins.",
             f"   Clock-pin slew {clock_slews[0]:g} to {clock_slews[-1]:g} ns, data slew {data_slews[0]:g} to "
             f"{data_slews[-1]:g} ns, output load {loads[0]:g} to {loads[-1]:g} pF. */",
             f"library ({library}) {{",
