@@ -337,10 +337,13 @@ partitions' included (``scripts/handoff/characterize.tcl``, tables written by ``
 - Setup and hold arcs are tables of clock-pin slew and data slew (0.01 to 2.0 ns). The largest data slew that the
   top presents to a partition input in flat timing is 0.78 ns at the fast corner and 1.18 ns at the typical corner
   (run views-1).
-- The capacitance of a timed input is the effective load that its net inside the block presents to a
-  ``sg13g2_buf_2`` with a 0.05 ns input edge (on the partition's clock pin, the top's ``sg13g2_buf_8``), the least
-  of rise and fall in the early file and the largest in the late one. On a clock pin the net's wire shields much of
-  its total (``clk_demod`` of ``demod_top``: 0.186 pF effective at the slow corner).
+- The capacitance of an input is the total of its net inside the block, the least in the early file and the
+  largest in the late one.
+- Every arc counts from pins driven by reference drivers with a 0.05 ns input edge: ``sg13g2_buf_2`` on the top's
+  pins and on the partition's data pins, the top's ``sg13g2_buf_8`` clock buffer on the partition's clock pin. The
+  driver's delay into the pin's capacitance is taken off, since your session adds it. A driver's resistance charges
+  the whole net inside the block, which an ideal edge at the pin leaves out, and this delays the first clock
+  buffers by about 0.01 ns at a partition and 0.02 to 0.04 ns at the top.
 
 Drive each clock pin so that its slew stays within the tables' 0.02 to 0.7 ns. The accuracy below was measured with
 an ``sg13g2_buf_2`` on each of the block's clock pins, which gives 0.57 to 0.59 ns there at the slow corner, and with

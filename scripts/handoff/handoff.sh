@@ -210,6 +210,9 @@ model_clock_slews="0.02 0.06 0.12 0.2 0.3 0.45 0.7"
 model_data_slews="0.01 0.05 0.12 0.25 0.45 0.7 1.0 1.4 2.0"
 model_loads="0.001 0.005 0.012 0.025 0.05 0.1 0.2 0.35 0.6"
 partitions="u_car0 u_car1 u_car2 u_car3"
+
+# Reference drivers of the timed inputs: the top's partition clock buffers on a partition's clock pin, and the
+# constraints' driving cell everywhere else
 driver_slew=0.05
 data_driver=sg13g2_buf_2
 clock_driver() {
@@ -295,20 +298,8 @@ for level in $levels; do
     cat "$logs/${level}_$corner.ports".* > "$logs/${level}_$corner.ports"
     throttle
     (
-      # Effective load of each timed input's net for a reference driver: the top's partition clock buffers on a
-      # partition's clock pin, and the constraints' driving cell everywhere else
-      {
-        awk -v driver=$(clock_driver $level) '$1 == "clock" {print $3, driver}' "$logs/${level}_$corner.ports" | sort -u
-        awk '$1 == "setup" || $1 == "hold" {print $2}' "$logs/${level}_$corner.ports" | sort -u | awk -v driver=$data_driver '{print $1, driver}'
-      } > "$logs/${level}_$corner.probe_ports"
-      python3 scripts/handoff/pin_probe.py --spef "$out/${level}_$corner.spef" --ports "$logs/${level}_$corner.probe_ports" \
-        --verilog "$logs/${level}_$corner.probe.v" --out-spef "$logs/${level}_$corner.probe.spef" \
-        > "$logs/${level}_probe_$corner.log" 2>&1 || { cat "$logs/${level}_probe_$corner.log"; exit 1; }
-      PROBE_LIBERTY="$(liberty $level $corner)" PROBE_VERILOG=$logs/${level}_$corner.probe.v \
-        PROBE_SPEF=$logs/${level}_$corner.probe.spef PROBE_SLEW=$driver_slew PROBE_OUT=$logs/${level}_$corner.effective \
-        session ${level}_probe_$corner sta scripts/handoff/pin_probe.tcl || exit 1
       python3 scripts/handoff/write_model.py --measurements "$logs/${level}_$corner.ports" --design $level \
-        --effective "$logs/${level}_$corner.effective" --clock-driver $(clock_driver $level) --data-driver $data_driver \
+        --clock-driver $(clock_driver $level) --data-driver $data_driver \
         --corner $corner --corner-name "$(full_corner $corner)" --scale "$(scale $corner)" --lef "$(abstract $level)" \
         --cell-liberty "$views/sg13g2_stdcell_$(full_corner $corner).lib" --clock-slews "$model_clock_slews" \
         --data-slews "$model_data_slews" --loads "$model_loads" --early "$out/${level}_${corner}_early.lib" \

@@ -153,10 +153,8 @@ def main():
     parser.add_argument("--clock-slews", required=True)
     parser.add_argument("--data-slews", required=True)
     parser.add_argument("--loads", required=True)
-    parser.add_argument("--effective", required=True,
-                        help="effective capacitance of each timed input's net for its reference driver")
-    parser.add_argument("--clock-driver", required=True, help="reference driver of the clock pins' effective load")
-    parser.add_argument("--data-driver", required=True, help="reference driver of the other inputs' effective load")
+    parser.add_argument("--clock-driver", required=True, help="reference driver of the clock pins")
+    parser.add_argument("--data-driver", required=True, help="reference driver of the other timed inputs")
     parser.add_argument("--early", required=True)
     parser.add_argument("--late", required=True)
     args = parser.parse_args()
@@ -170,12 +168,6 @@ def main():
     if driver is None or driver[:2] != (args.clock_driver, args.data_driver):
         fail(f"{args.measurements} has no pass with the drivers {args.clock_driver} and {args.data_driver}")
     clock_pins = {pin: name for name, (pin, _) in clocks.items()}
-    effective = {}
-    for number, line in enumerate(open(args.effective), 1):
-        fields = line.split()
-        if len(fields) != 4 or fields[0] != "effective":
-            fail(f"{args.effective}:{number}: cannot read '{line.strip()}'")
-        effective[fields[1]] = (float(fields[2]), float(fields[3]))
 
     # Move each arc by what the pass with the reference drivers measured beyond the ideal edges. The reader adds each
     # driver's delay into the pin's capacitance and looks the arc up at the slew it gives, so both are taken off.
@@ -184,9 +176,9 @@ def main():
     tables.setdefault(data_driver, driver_tables(args.cell_liberty, data_driver))
 
     def reader(cell, pin, edge, side):
-        if pin not in effective:
-            fail(f"no effective capacitance for {pin}")
-        load = (min if side == "early" else max)(effective[pin])
+        if pin not in capacitance:
+            fail(f"no capacitance for {pin}")
+        load = capacitance[pin][0 if side == "early" else 1]
         table = tables[cell]
         delay = lookup(table[f"cell_{edge}"], driver_slew, load) - lookup(table[f"cell_{edge}"], driver_slew, 0.0)
         return delay, lookup(table[f"{edge}_transition"], driver_slew, load)
@@ -285,13 +277,6 @@ def main():
             if name not in capacitance:
                 fail(f"no capacitance for input {name}")
             low, high = capacitance[name]
-            # A timed input's capacitance is the effective load that its net presents to a driver outside
-            timed = name in clock_pins or any((name, kind, edge) in checks
-                                              for kind in ("setup", "hold") for edge in ("rise", "fall"))
-            if timed:
-                if name not in effective:
-                    fail(f"no effective capacitance for timed input {name}")
-                low, high = min(effective[name]), max(effective[name])
             lines.append(f"      capacitance : {(low if side == 'early' else high):.6f};")
         clock = budgets.get(name)
         for kind in ("setup", "hold"):
@@ -337,11 +322,10 @@ def main():
             "   with its cell-delay derates (0.95 early, 1.05 late). Setup and hold arcs hold the block's own 5% OCV",
             "   derating (late data and early capture clock for setup, the reverse for hold), so the reader must not",
             "   derate timing checks. Setup and hold are the same in both files of the pair.",
-            "   A timed input's capacitance is the effective load of its net for a reference driver with a 0.05 ns",
-            f"   input edge ({args.clock_driver} on a clock pin, {args.data_driver} elsewhere), the least of rise and",
-            "   fall in the early file and the largest in the late one. Other inputs carry their net's total.",
-            f"   Arcs count from pins driven by the reference drivers with a {driver[2]:g} ns input edge, less each driver's delay",
-            "   into the pin's capacitance, and hold their dependence on pin slew from ideal edges at the pins.",
+            "   An input's capacitance is its net's total, the least in the early file and the largest in the late one.",
+            f"   Arcs count from pins driven by reference drivers ({args.clock_driver} on a clock pin, {args.data_driver} on",
+            f"   other timed inputs, {driver[2]:g} ns input edge), less each driver's delay into the pin's capacitance, and",
+            "   take their dependence on pin slew from ideal edges at the pins.",
             f"   Clock-pin slew {clock_slews[0]:g} to {clock_slews[-1]:g} ns, data slew {data_slews[0]:g} to "
             f"{data_slews[-1]:g} ns, output load {loads[0]:g} to {loads[-1]:g} pF. */",
             f"library ({library}) {{",
