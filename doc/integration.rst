@@ -366,21 +366,24 @@ parasitics, at every arc and every corner. ``make compare-views`` does it for th
 modem top, so the model may be at most 10 ps optimistic. A pessimistic arc costs only margin, so it may be 100 ps
 pessimistic, about 1% of the ``clk_demod`` period. In run models-1, on the layouts of release 1.0, neither pair met
 the optimistic bound, and the release run of release 1.1 (make-signoff-4) gave the same figures. On the current
-layouts (run make-signoff-5) both checks fail again, the top's pair up to +0.033 ns optimistic at the slow corner:
+layouts (run make-signoff-5) both checks failed, by up to +0.033 ns, because the characterization drove each input
+pin with an ideal edge. With the reference drivers of the list above, the top's pair agrees with its netlist within
+0.001 ns at every corner, and the partition's pair agrees with flat timing as follows (model slack less flat slack):
 
-======= ============================== ==============================
-Corner  ``carrier_demod`` in the top   ``demod_top`` in the wrapper
-======= ============================== ==============================
-slow    -0.035 to +0.035 ns            -0.038 to +0.029 ns
-typ     -0.029 to +0.029 ns            -0.037 to +0.024 ns
-fast    -0.043 to +0.043 ns            -0.027 to +0.022 ns
-======= ============================== ==============================
+======= ================= ================= ==================== ==================== ==================
+Corner  Setup             Hold              Clock-to-output max  Clock-to-output min  Arcs beyond bound
+======= ================= ================= ==================== ==================== ==================
+slow    -0.003 to +0.008  -0.007 to +0.003  -0.008 to +0.016     -0.013 to +0.007     6 of 2,920
+typ     -0.004 to +0.006  -0.005 to +0.004  -0.007 to +0.010     -0.013 to +0.005     1 of 2,920
+fast    -0.004 to +0.002  -0.002 to +0.004  -0.007 to +0.021     -0.019 to +0.005     14 of 2,920
+======= ================= ================= ==================== ==================== ==================
 
-The error is a clock offset. The characterization drives the clock pin with an ideal edge, so the model's clock
-arrives 0.01 to 0.03 ns early: its hold and late clock-to-output arcs read optimistic by about that much, and its
-setup and early clock-to-output arcs pessimistic. Until that is fixed, the models need a waiver: add 0.045 ns to
-their hold requirements and to their late clock-to-output, or time the block flat from its netlists and parasitics,
-as its own sign-off does across the partition boundary.
+The arcs beyond the bound are late clock-to-output of a few outputs: ``cfg_rdata[5]``, ``[28]``, ``[29]`` and
+``[31]`` at the slow and typical corners, and ``sb_rd_data[19]`` to ``[22]`` of ``u_car2`` and ``u_car3`` at the fast
+corner. At ``u_car3`` ``sb_rd_data[22]`` the output's buffer drives 0.08 pF of wire inside before the top's 0.21 pF
+net, and a table of lumped loads at the pin cannot hold the edge that both give together at the far load. The
+capturing register sees a 0.387 ns edge through the model against 0.487 ns flat, so its setup time is 0.020 ns
+shorter. Until these outputs are fixed, time their paths flat.
 
 Fill and density
 ~~~~~~~~~~~~~~~~
