@@ -242,5 +242,42 @@ foreach index $indices {
   }
   progress "data slew $data_slew and load $load done"
 }
+
+# Repeat the first point with the reference drivers on the timed inputs. An ideal edge at a pin misses the driver's
+# resistance charging the whole port net, which delays the first cells inside in any real context.
+if {[lindex $indices 0] == 0} {
+  set driver_slew $::env(CHAR_DRIVER_SLEW)
+  if {$annotated != 0} {
+    annotate [lindex $load_spefs 1]
+  }
+  foreach {driver ports} [list $::env(CHAR_CLOCK_DRIVER) $clock_ports $::env(CHAR_DATA_DRIVER) $timed_inputs] {
+    set_driving_cell -lib_cell $driver -pin X -input_transition_rise $driver_slew -input_transition_fall $driver_slew \
+      [get_ports $ports]
+  }
+  foreach name $timed_inputs {
+    set port [get_ports $name]
+    foreach edge {rise fall} {
+      set setup [get_property $port slack_max_$edge]
+      set hold [get_property $port slack_min_$edge]
+      if {[finite $setup]} {
+        puts $file "driven setup $name $edge [format %.6f [expr {[period $name] - $setup}]]"
+      }
+      if {[finite $hold]} {
+        puts $file "driven hold $name $edge [format %.6f [expr {-$hold}]]"
+      }
+    }
+  }
+  set load [lindex $loads 0]
+  foreach name $timed_outputs {
+    set port [get_ports $name]
+    foreach edge {rise fall} {
+      set late [expr {([period $name] - [get_property $port slack_max_$edge]) / [dict get $derates late]}]
+      set early [expr {[get_property $port slack_min_$edge] / [dict get $derates early]}]
+      puts $file "driven output $name $edge $load [format %.6f $early] [format %.6f $late]"
+    }
+  }
+  puts $file "drivers $::env(CHAR_CLOCK_DRIVER) $::env(CHAR_DATA_DRIVER) $driver_slew"
+  progress "inputs driven by their reference drivers at $driver_slew ns"
+}
 close $file
 progress "wrote [file tail $out] in $pass passes"
