@@ -202,3 +202,8 @@ Known weaknesses
   deciding event.
 - The scan-shift simulation uses cell models read from the typical Liberty and hand-written clock-gate models, and by
   default simulates only the cells that reach a clock, reset, scan enable, scan input or scan output.
+- Flat timing, the flow and the hand-off views read the approved-cell Liberty written from the kit's library
+  (revision 0.1.4), while sign-off reads the flow platform's copy (revision 0.1.3), which gives each input one
+  capacitance in place of a range. On the layouts of run make-signoff-5 the worst top path read 0.206 ns lower in
+  flat timing than in the top's sign-off, and exactly the sign-off figure with the platform's files. The top ECO
+  closes setup with a margin of 0.15 ns for this reason.

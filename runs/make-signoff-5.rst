@@ -66,11 +66,16 @@ Mean clock arrival, slow                  1.833 ns                       3.127 n
 ========================================= ============================== ==============================
 
 Flat timing over both levels (``make flat-timing``) failed one of its four sessions: setup -0.040 ns in the functional
-mode at the slow corner, on the recovery check of ``u_car1/u_finger_engine.ring_tail[153]`` from the demod reset
-synchronizer ``u_rst_demod.sync``. Hold is +0.017 ns at the fast corner and the partitions' registers lie within
-+0.029 ns (slow) and +0.025 ns (fast) of the top's mean clock arrival. Each level passes its own sign-off, so the
-miss lies in how the two levels share the reset path's budget; it stands in ``signoff/pending`` as ``flat_timing``
-and is not mended. The release 1.1 layouts had +0.005 ns here.
+mode at the slow corner, on the top path from ``u_wht0.select_b`` to ``u_wht0.out_data[130]`` in the ``clk_demod``
+group. The same path has +0.166 ns in the top's sign-off. The demod reset's recovery into ``u_car1`` has +0.537 ns
+there, the worst of the asynchronous group; an earlier version of this record named it as the failing path, which
+was a misreading of the report. Hold is +0.017 ns at the fast corner and the partitions' registers lie within
++0.029 ns (slow) and +0.025 ns (fast) of the top's mean clock arrival. Flat timing reads the approved-cell Liberty
+that ``make views`` writes from the kit's own library (revision 0.1.4, which gives each input a capacitance range),
+as the flow does, whereas sign-off reads the flow platform's copy of the library (revision 0.1.3, one capacitance a
+pin). The same flat session, pointed at the platform's Liberty files outside ``make``, gave setup +0.166 ns on this
+layout, equal to the top's sign-off. The top ECO had closed setup to +0.05 ns in its own timing, so the kit's
+revision left too little margin. Run make-signoff-6 mends this with a larger ECO margin.
 
 The integrator check again finds the top's model pair optimistic, up to +0.033 ns (hold at ``scan_in[6]`` and
 ``scan_in[7]``, slow corner), and compare-views failed as in run make-signoff-4; their figures on this layout are in
