@@ -7,8 +7,9 @@ its two FIFO SRAMs fill a column on the east side, and the north-east corner is 
 block connects through 284 signal pins on its four edges and through VDD and VSS straps on TopMetal2. Its ports and
 registers are described in the Acerola-DEMOD interface and its structure in the Acerola-DEMOD specification.
 
-The figures below are read from the delivered layouts, which run make-signoff-5 built from the sources (the
-partition's is that of run carrier-eco-2), and from that run's sign-off and checks, unless they name another run. A
+The figures below are read from the delivered layouts and from the sign-off and checks of run make-signoff-6, unless
+they name another run. Run make-signoff-5 built both layouts from the sources (the partition's is that of run
+carrier-eco-2), and run make-signoff-6 ran the top's routed ECO again with a larger setup margin. A
 figure that rests on an abstract view or on typical models only is marked as an estimate.
 
 Clocks
@@ -192,10 +193,10 @@ own run:
 =================================== ========================================================= ==========
 Figure                              Value                                                     Run
 =================================== ========================================================= ==========
-Power, workload, typical corner     57.3 mW (about 48 mA at 1.2 V), 9.30 mW of it in          make-signoff-5
+Power, workload, typical corner     57.3 mW (about 48 mA at 1.2 V), 9.30 mW of it in          make-signoff-6
                                     each partition
-Static drop inside the top          VSS 0.123% (1.48 mV), VDD 0.115% (1.38 mV)                make-signoff-5
-Static drop inside a partition      VSS 0.068% (0.82 mV), VDD 0.069% (0.83 mV)                make-signoff-5
+Static drop inside the top          VSS 0.123% (1.48 mV), VDD 0.115% (1.38 mV)                make-signoff-6
+Static drop inside a partition      VSS 0.068% (0.82 mV), VDD 0.069% (0.83 mV)                make-signoff-6
 Drop along one full strap           about 4 mV (0.3%) at its middle, fed at both ends,        derived
                                     or about 16 mV (1.3%) at its far end, fed at one end
 =================================== ========================================================= ==========
@@ -222,8 +223,8 @@ Chain           Ports                             Clock         Registers       
 2c (c = 0 to 3) ``scan_in[2c]``, ``scan_out[2c]`` ``clk_demod`` 1,706 in ``u_carc``    carrier-eco-2
 2c + 1          ``scan_in[2c+1]``,                ``clk_demod`` 1,707 in ``u_carc``    carrier-eco-2
                 ``scan_out[2c+1]``
-8               ``scan_in[8]``, ``scan_out[8]``   ``clk_demod`` 5,980 at the top       make-signoff-5
-9               ``scan_in[9]``, ``scan_out[9]``   ``clk_fab``   154 at the top         make-signoff-5
+8               ``scan_in[8]``, ``scan_out[8]``   ``clk_demod`` 5,980 at the top       make-signoff-6
+9               ``scan_in[9]``, ``scan_out[9]``   ``clk_fab``   154 at the top         make-signoff-6
 =============== ================================= ============= ====================== ==============
 
 That is 6,134 registers at the top and 3,413 in each partition, every one of them on a chain. Chain 8 sets the
@@ -365,10 +366,11 @@ parasitics, at every arc and every corner. ``make compare-views`` does it for th
 ``sg13g2_buf_2``. Both accept differences from -0.100 ns to +0.010 ns. An optimistic arc can hide a miss in the
 modem top, so the model may be at most 10 ps optimistic. A pessimistic arc costs only margin, so it may be 100 ps
 pessimistic, about 1% of the ``clk_demod`` period. In run models-1, on the layouts of release 1.0, neither pair met
-the optimistic bound, and the release run of release 1.1 (make-signoff-4) gave the same figures. On the current
-layouts (run make-signoff-5) both checks failed, by up to +0.033 ns, because the characterization drove each input
-pin with an ideal edge. With the reference drivers of the list above, the top's pair agrees with its netlist within
-0.001 ns at every corner, and the partition's pair agrees with flat timing as follows (model slack less flat slack):
+the optimistic bound, and the release run of release 1.1 (make-signoff-4) gave the same figures. On the layouts
+of run make-signoff-5 both checks failed, by up to +0.033 ns, because the characterization drove each input pin with
+an ideal edge. With the reference drivers of the list above (run make-signoff-6), the top's pair agrees with its
+netlist within 0.001 ns at every corner on all 1,102 compared port arcs, and the partition's pair agrees with flat
+timing as follows (model slack less flat slack):
 
 ======= ================= ================= ==================== ==================== ==================
 Corner  Setup             Hold              Clock-to-output max  Clock-to-output min  Arcs beyond bound
@@ -383,7 +385,7 @@ The arcs beyond the bound are late clock-to-output of a few outputs: ``cfg_rdata
 corner. At ``u_car3`` ``sb_rd_data[22]`` the output's buffer drives 0.08 pF of wire inside before the top's 0.21 pF
 net, and a table of lumped loads at the pin cannot hold the edge that both give together at the far load. The
 capturing register sees a 0.387 ns edge through the model against 0.487 ns flat, so its setup time is 0.020 ns
-shorter. Until these outputs are fixed, time their paths flat.
+shorter, a figure traced on the layouts of run make-signoff-5. Until these outputs are fixed, time their paths flat.
 
 Fill and density
 ~~~~~~~~~~~~~~~~

@@ -14,7 +14,8 @@ builds the hand-off's model pairs on the layouts of release 1.0 and compares the
 Run make-signoff-4 is release 1.1: ``make release`` from a clean clone of commit ``2eeb12d``. Run carrier-eco-2 is
 the partition's ECO by query on the netlist with the corrected Q short-PN feedback, and run make-signoff-5 is
 ``make signoff`` from a clean clone of commit ``92695f5``, which rebuilt both levels with it and recorded their
-sign-off figures.
+sign-off figures. Run make-signoff-6 is ``make signoff`` in the working build on the same layouts, with the top's
+routed ECO run again at a setup margin of 0.15 ns; it recorded the sign-off figures that stand now.
 
 ================ ============= ========= ======== ======== ========= ======== ======= ========== ==========
 Run              Level         Stage     WNS (ns) TNS (ns) Hold (ns) Overflow DRC     Area (um2) Cells
@@ -52,4 +53,6 @@ make-signoff-4   demod_top     sign-off  +0.217   0.000    +0.069    0        0 
 carrier-eco-2    carrier_demod routed    +0.26    0.000    -0.01     0        0       386,767    18,272
 make-signoff-5   carrier_demod sign-off  +0.324   0.000    +0.023    0        0       386,767    18,272
 make-signoff-5   demod_top     sign-off  +0.166   0.000    +0.073    0        0       831,282    47,086
+make-signoff-6   carrier_demod sign-off  +0.324   0.000    +0.023    0        0       386,767    18,272
+make-signoff-6   demod_top     sign-off  +0.368   0.000    +0.072    0        0       831,246    47,075
 ================ ============= ========= ======== ======== ========= ======== ======= ========== ==========

@@ -15,17 +15,17 @@ carrier_demod,wire_length_um,1.02259e+06
 demod_top,bench_cycles,247443
 demod_top,bench_sample_overruns,0
 demod_top,bench_wht_per_kcycle,1000
-demod_top,cell_area_um2,831282
+demod_top,cell_area_um2,831246
 demod_top,core_area_um2,7.43177e+06
 demod_top,die_area_um2,7.47599e+06
 demod_top,die_aspect,1.30169
 demod_top,excepted_endpoints,368
 demod_top,exceptions,21
-demod_top,hold_slack_ns,0.072805
+demod_top,hold_slack_ns,0.072317
 demod_top,max_delays_ns,8
 demod_top,period_ns,8.477
-demod_top,power_mw,57.3288
-demod_top,setup_slack_ns,0.165812
+demod_top,power_mw,57.3295
+demod_top,setup_slack_ns,0.368454
 demod_top,synth_cells,36394
 demod_top,timed_endpoints,27555
-demod_top,wire_length_um,2.449e+06
+demod_top,wire_length_um,2.44957e+06

@@ -7,23 +7,21 @@ slot buffer. The shared top (`demod_top`) tests every slot against preamble hypo
 decovers the data of each detected packet and streams it to the turbo decoder. Control is through an AHB-Lite
 register port. The design has 14 SRAMs: three in each partition and two at the top.
 
-<img src="runs/img/top_eco_3.png" alt="demod_top, layout of release 1.1" width="560">
+<img src="runs/img/make_signoff_6_top.png" alt="demod_top, final layout of run make-signoff-6" width="560">
 
-The picture shows the final top (four partitions west, the top column east with the two elastic-buffer SRAMs at its
-south-east, the trim-fuse keep-out at the north-east corner). It was drawn from run `top-eco-3`, the top of release 1.1; the
-current top of run `make-signoff-5` has the same floorplan, and no picture of it is committed yet.
+The picture shows the final top of run `make-signoff-6` (four partitions west, the top column east with the two
+elastic-buffer SRAMs at its south-east, the trim-fuse keep-out at the north-east corner).
 
-**Status.** The figures below come from run `make-signoff-5`: `make signoff` in a fresh clone
-of commit `92695f5` with an empty `build/`, which rebuilt both levels from their sources to GDS, with the Q short-PN
-feedback of the air interface, and ran both sign-off runs and every project check. Both levels gave SIGNOFF PASS (`carrier_demod: 28 passed`,
-`demod_top: 29 passed`, with `--record`), and every project check passed but flat timing, which misses setup by
-0.040 ns on the demod reset's recovery into a partition (`flat_timing` in `signoff/pending`), and the two model
-pairs' checks. The design is therefore not signed off at this commit, and no release was made from it. Its sign-off
-figures are the committed record (`runs/signoff.csv`). Open: the project's checks that still fail stand in
-`signoff/pending` with their figures: the placed-cell count against the estimate, the cell table's hierarchical
-synthesis against the flat one, and the partition's and the top's model pairs, which are optimistic against flat
-timing by more than the 0.010 ns allowed, so the hand-off still needs a waiver for them. Flat timing over both levels
-is the hold sign-off across the partition boundary. The tool did not check metal density at either level.
+**Status.** The figures below come from run `make-signoff-6`: `make signoff` in the working build at commit
+`2712cd3`, whose layouts are those that `make signoff` built from an empty `build/` in run `make-signoff-5`, with the
+top's routed ECO run again at a setup margin of 0.15 ns. Both levels gave SIGNOFF PASS (`carrier_demod: 29 passed`,
+`demod_top: 30 passed`, with `--record`), and every project check and every check's test passed but `compare-views`
+and its test: the partition's model pair is up to 0.021 ns optimistic on 6 to 14 late clock-to-output arcs a corner
+(`compare_views` in `signoff/pending`). The other open items in `signoff/pending` are the placed-cell count against the
+estimate and the cell table's hierarchical synthesis against the flat one. The tool did not check metal density at
+either level. No release was made at this commit, since a release run starts from an empty `build/`; release 1.1
+(`2eeb12d`) remains the last release, and it has the reversed Q feedback. Flat timing over both levels is the hold
+sign-off across the partition boundary.
 
 **RTL freeze.** The RTL is frozen at commit `e2bffc5` ("Select each bank's input vector from a local register"). After it, an RTL change needs a reason from a report, a
 review or a failing test, named in its commit. Two changes followed it: the Q short-PN feedback of the air interface
@@ -37,23 +35,23 @@ with 5% OCV; hold is at the fast corner, 1.32 V, -40 C.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Demod clock | 117.96 MHz (8.477 ns) | partition: setup +0.324 ns; top: +0.166 ns; flat over both levels: -0.040 (the demod reset's recovery into u_car1, see signoff/pending) ns | make-signoff-5 |
-| Hold | 0 | partition: +0.023 ns at the fast corner; top: +0.073 ns; flat over both levels: +0.017 ns | make-signoff-5 |
-| Partition clock insertion | 3.0 ns at slow | 1.83 ns mean, 0.37 ns skew | make-signoff-5 |
-| Transforms of both banks per 1,000 cycles | at least 1,000 | 1000 | make-signoff-5 (top bench, workload run) |
-| Sample overruns at 1.2288 Mcps | 0 | 0 at both levels | make-signoff-5 (workload runs) |
-| Placed cells over all levels | about 79,000 | 104,527 placed (4 x 16,362 + 39,079), 120,174 in the final layouts (4 x 18,272 + 47,086) | make-signoff-5 |
-| Starting utilization | 52% partition, 54% top | 52.3% (partition), 53.2% (top column) | make-signoff-5 |
-| Die aspect | 1.3:1 | 1.3017 (3,119.5 x 2,396.5 um); die area 1,346,376 um2 (partition) and 7,475,993 um2 (top) against 1,355,000 and 7,500,000 | make-signoff-5 |
-| Banned cells | 0 | 0 in both final netlists and GDS | make-signoff-5 |
-| Static IR drop | 3% per rail (2.0% partition, 1.0% top) | partition 0.069%, top 0.123%, 0.193% added over the levels | make-signoff-5 |
-| Hold buffers | under 10% of cell area | partition 3.11%, top 7.05% | make-signoff-5 |
-| Routing, DRC, LVS | clean | partition: 0 router violations, DRC 0, LVS clean; top: 0 router violations, DRC 0, LVS clean (density not checked) | make-signoff-5 |
-| Scan chains | every chain shifts | both final netlists: all ten chains, 0 mismatches | make-signoff-5 |
-| Coverage | 90% lines and branches | partition 99.4% / 98.9%, top 98.1% / 96.0% | make-signoff-5 |
-| Mutants | 85% of 30, 70% of 20 | partition 30 / 30 and 18 / 20, top 28 / 30 and 18 / 20 | make-signoff-5 |
-| Clock balance between the levels | within 0.1 ns | partitions' registers within +0.029 ns of the top's mean (slow) and +0.025 ns (fast) | make-signoff-5 |
-| Fuse keep-out | no cells, no routing below TopMetal2 | 0 cells or shapes below TopMetal2, every layer below TopMetal2 blocked there | make-signoff-5 |
+| Demod clock | 117.96 MHz (8.477 ns) | partition: setup +0.324 ns; top: +0.368 ns; flat over both levels: +0.104 ns | make-signoff-6 |
+| Hold | 0 | partition: +0.023 ns at the fast corner; top: +0.072 ns; flat over both levels: +0.017 ns | make-signoff-6 |
+| Partition clock insertion | 3.0 ns at slow | 1.83 ns mean, 0.37 ns skew | make-signoff-6 |
+| Transforms of both banks per 1,000 cycles | at least 1,000 | 1000 | make-signoff-6 (top bench, workload run) |
+| Sample overruns at 1.2288 Mcps | 0 | 0 at both levels | make-signoff-6 (workload runs) |
+| Placed cells over all levels | about 79,000 | 104,527 placed (4 x 16,362 + 39,079), 120,163 in the final layouts (4 x 18,272 + 47,075) | make-signoff-6 |
+| Starting utilization | 52% partition, 54% top | 52.3% (partition), 53.2% (top column) | make-signoff-6 |
+| Die aspect | 1.3:1 | 1.3017 (3,119.5 x 2,396.5 um); die area 1,346,376 um2 (partition) and 7,475,993 um2 (top) against 1,355,000 and 7,500,000 | make-signoff-6 |
+| Banned cells | 0 | 0 in both final netlists and GDS | make-signoff-6 |
+| Static IR drop | 3% per rail (2.0% partition, 1.0% top) | partition 0.069%, top 0.123%, 0.193% added over the levels | make-signoff-6 |
+| Hold buffers | under 10% of cell area | partition 3.11%, top 7.05% | make-signoff-6 |
+| Routing, DRC, LVS | clean | partition: 0 router violations, DRC 0, LVS clean; top: 0 router violations, DRC 0, LVS clean (density not checked) | make-signoff-6 |
+| Scan chains | every chain shifts | both final netlists: all ten chains, 0 mismatches | make-signoff-6 |
+| Coverage | 90% lines and branches | partition 99.4% / 98.9%, top 98.1% / 96.0% | make-signoff-6 |
+| Mutants | 85% of 30, 70% of 20 | partition 30 / 30 and 18 / 20, top 28 / 30 and 18 / 20 | make-signoff-6 |
+| Clock balance between the levels | within 0.1 ns | partitions' registers within +0.029 ns of the top's mean (slow) and +0.025 ns (fast) | make-signoff-6 |
+| Fuse keep-out | no cells, no routing below TopMetal2 | 0 cells or shapes below TopMetal2, every layer below TopMetal2 blocked there | make-signoff-6 |
 
 ## Release 1.0
 
@@ -77,7 +75,7 @@ flow views, compared with a rebuild of commit `f671f18` on the same machine. Its
 carrier_demod: 29 passed` and `SIGNOFF PASS demod_top: 30 passed` with every figure within the record of release
 1.0, and passed every project check but `integrator-check`, `compare-views` and their tests. Open: both model pairs
 are up to 0.043 ns optimistic (`compare_views` and `integrator_check` in `signoff/pending`), so the hand-off still
-needs a waiver of 0.045 ns on hold and late clock-to-output, which the integration notes give; and the two rows kept
+needed a waiver of 0.045 ns on hold and late clock-to-output, which the integration notes of that release gave; and the two rows kept
 from release 1.0 (placed cells, cell table). Flat timing over both levels stays the hold sign-off across the
 partition boundary. Release 1.0 stays buildable at commit `f671f18`.
 
@@ -87,7 +85,10 @@ The Q short-PN generator's feedback now follows the air interface's polynomial (
 link to noise), the read-to-energy assertion leaves out reads issued before a short demod reset, the partition bench
 has the test `short_pn` and the top bench the run `demod_reset_short`, the bank-throughput bar is 1,000 transforms per
 1,000 cycles, and the partition's routed ECO finds its repairs by query. Both levels were laid out again from
-synthesis (run `make-signoff-5`). Release 1.1 stays buildable at commit `2eeb12d` and release 1.0 at `f671f18`; the
+synthesis (run `make-signoff-5`). The top's routed ECO now closes setup with a margin of 0.15 ns, which flat timing
+needs (run `make-signoff-6`; the margin of 0.05 ns of run `make-signoff-5` is that of commit `92695f5`). The hand-off
+models are characterized from pins driven by reference drivers, which brought the top's model pair within the
+integrator check's bounds. Release 1.1 stays buildable at commit `2eeb12d` and release 1.0 at `f671f18`; the
 partition ECO of those releases, which names its repairs for their layout, is kept as
 `eco/release-1/carrier_eco.tcl` and runs at commit `2eeb12d` (as `flow/scripts/carrier_eco.tcl`).
 
