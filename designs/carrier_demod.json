@@ -25,7 +25,7 @@
     "seconds": 20,
     "timescale": "1ns/1ps",
     "plusargs": ["+case=basic", "+case=limits", "+case=strobes", "+case=release", "+case=late",
-                 "+case=pn_period", "+case=enable", "+test=overrun,short_pn", "+test=reset",
+                 "+case=pn_period", "+case=enable", "+test=overrun,short_pn,long_burst", "+test=reset",
                  "+case=basic +interval=48 +workload", "+case=chan", "+case=shifts"]
   },
   "spec": "doc/spec.rst",

@@ -49,7 +49,8 @@ plan of work but has no result yet.
      - medium
      - Combining trails by 508 samples, delays are held to 1 to 506, and the engine waits for 512 samples and a
        PN-period boundary.
-     - partition bench run ``limits``; RTL assertion on every tap; four-state simulation after reset
+     - partition bench run ``limits``; RTL assertion on every tap read outside the overrun case; four-state
+       simulation after reset
      - passes; four-state check passes at both levels
    * - DR-6
      - The write side swapped buffers on its own count, so reads in flight returned the other slot.

@@ -9,30 +9,31 @@ same documents independently of the RTL and writes the cases in ``tests/cases``,
 Partition bench runs
 --------------------
 
-============================ ====================================================================================
-Run                          What it shows
-============================ ====================================================================================
-``+case=basic``              two slots bit-exact against the model, six fingers on and beside the paths, tracking,
-                             the first slot's release taken in the cycle in which the second slot is announced
-``+case=limits``             fingers at delays 1 and 506 with tracking pushed against both limits (DR-5), writes
-                             to fingers at or above ``FINGERS`` ignored, the release timed as in ``basic``
-``+case=strobes``            early, missing and replaced strobes with their counters
-``+case=release``            a slot completing while the previous one is still read (DR-6)
-``+case=late``               a late release, counted
-``+case=pn_period``          the first PN-period strobe two slots after reset (R-1), the release timed as in
-                             ``basic``
-``+case=enable``             ``ENABLE`` and fingers switched in mid-slot and inside pilot bursts
-``+case=chan``               channel estimates saturated both ways, ``EL_THRESH`` 0
-``+case=shifts``             ``COMB_SHIFT`` 0 to 31 and a finger leaving inside a pilot burst
-``+test=overrun,short_pn``   back-to-back samples, ``SMP_OVERRUNS`` and recovery, then a noiseless pilot spread by
-                             the air interface's short PN (``short_pn``), after which finger 0 must read
-                             ``CHAN`` 0x0000_1680 on both antennas
-``+test=reset``              a ``FINGER`` write in the cycle of its finger's tracking step, and a write earlier in
-                             the pass of another; reset in mid-traffic, every output in reset, an access in each
-                             of the first four cycles from the one in which ``rst_n`` rises
-``+case=basic ... workload`` ``basic`` at the nominal 48-cycle interval, ``FIGURE sample_overruns``, the release
-                             timed as in ``basic``
-============================ ====================================================================================
+====================================== ====================================================================================
+Run                                    What it shows
+====================================== ====================================================================================
+``+case=basic``                        two slots bit-exact against the model, six fingers on and beside the paths, tracking,
+                                       the first slot's release taken in the cycle in which the second slot is announced
+``+case=limits``                       fingers at delays 1 and 506 with tracking pushed against both limits (DR-5), writes
+                                       to fingers at or above ``FINGERS`` ignored, the release timed as in ``basic``
+``+case=strobes``                      early, missing and replaced strobes with their counters
+``+case=release``                      a slot completing while the previous one is still read (DR-6)
+``+case=late``                         a late release, counted
+``+case=pn_period``                    the first PN-period strobe two slots after reset (R-1), the release timed as in
+                                       ``basic``
+``+case=enable``                       ``ENABLE`` and fingers switched in mid-slot and inside pilot bursts
+``+case=chan``                         channel estimates saturated both ways, ``EL_THRESH`` 0
+``+case=shifts``                       ``COMB_SHIFT`` 0 to 31 and a finger leaving inside a pilot burst
+``+test=overrun,short_pn,long_burst``  back-to-back samples, ``SMP_OVERRUNS`` and recovery, then a noiseless pilot spread by
+                                       the air interface's short PN (``short_pn``), after which finger 0 must read
+                                       ``CHAN`` 0x0000_1680 on both antennas, then 1,850 samples one cycle apart that leave
+                                       the finger engine more than 2,048 samples behind (``long_burst``)
+``+test=reset``                        a ``FINGER`` write in the cycle of its finger's tracking step, and a write earlier in
+                                       the pass of another; reset in mid-traffic, every output in reset, an access in each
+                                       of the first four cycles from the one in which ``rst_n`` rises
+``+case=basic ... workload``           ``basic`` at the nominal 48-cycle interval, ``FIGURE sample_overruns``, the release
+                                       timed as in ``basic``
+====================================== ====================================================================================
 
 A case that releases each slot at once, on a stream whose strobes are one slot apart and with no mid-run write, has
 its slots announced exactly one slot of samples apart. The bench then presents each release but the last two cycles
@@ -52,6 +53,16 @@ it depends on neither the model nor the specification's register taps. With ``FI
 delay 20, chip ``c`` of a PN-period slot sits in samples 620 + 2c and 621 + 2c, with the pilot chips at +-30 times
 the sequences. The 96 pilot chips give ``h`` = (5,760, 0). With the reciprocal Q feedback the estimate reads
 0x02D0_0AC8 and the test fails. Sign-off takes at most twelve bench runs a level, so the test follows ``overrun`` in one run.
+
+``long_burst`` sets ``FILTER`` 0x0902, fingers 0 to 5 at delays 10 to 15 and ``CTRL`` 0, and sends samples 0 to 699
+every 32 cycles with a PN-period boundary at sample 100, samples 700 to 749 one cycle apart, sample 750 67 cycles
+later and samples 751 to 2,550 one cycle apart. The sample count advances 1,851 in 1,917 cycles while the engine
+advances at most 100, so its lag passes 2,048. Every design assertion must hold, and ``SMP_OVERRUNS`` must count at
+least one lost sample, at most three in four, once each on ``stat_event``. Before the tap assertion left out the
+overrun lags it failed in this run (tap age 2,049). The bench has ``FINGERS`` = 6; the input of the same case for
+``FINGERS`` = 12 (samples 700 to 718 one cycle apart, 719 82 cycles later, then 1,800 one cycle apart) was run once
+in a copy of the tree with ``FINGERS`` = 12 in the package, where it failed before the change and passes with it; the
+other runs of the bench expect six fingers and that copy is not part of the bench.
 
 In ``+test=reset`` fingers 4 and 5 share a delay, so they track alike. The bench reads ``FINGER`` 4 in every cycle
 around the first pilot update to find the cycle of its step, and half a slot later writes it in the cycle of the

@@ -1396,6 +1396,67 @@ module carrier_demod_tb;
     check_events();
   endtask
 
+  // A long run of back-to-back samples, the first input of the lag case: the sample count advances every cycle, lost
+  // samples included, while the engine advances two samples a pass, so the engine falls more than 2,048 samples
+  // behind the newest sample. What the fingers combine then is not specified; every design assertion must hold, and
+  // SMP_OVERRUNS counts the lost samples.
+  task automatic run_long_burst();
+    localparam int Interval = 32;
+    localparam int Boundary = 100;
+    localparam int NominalLast = 699;
+    localparam int FirstBurstLast = 749;
+    localparam int Gap = 67;
+    localparam int Count = 2551;
+    localparam int PassCycles = 4 * FINGERS + 15;
+    longint      sample_at [Count];
+    longint      at;
+    logic [31:0] value;
+    int          overruns;
+    int          burst_samples = Count - 1 - NominalLast;
+
+    slots_allowed = 1'b0;
+    power_on_reset();
+    cfg_write(REG_FILTER, 32'h0902);
+    for (int k = 0; k < FINGERS; k++)
+      cfg_write(REG_FINGER + 8'(k), {7'd0, 9'(10 + k), 15'd0, 1'b1});
+    cfg_write(REG_CTRL, 32'h0);
+    wait_cfg_idle();
+
+    // samples 0 to 699 at the interval, 700 to 749 one cycle apart, 750 after 67 cycles, then 751 to 2,550 one
+    // cycle apart
+    at = cycle + Interval + 8;
+    for (int w = 0; w < Count; w++) begin
+      sample_at[w] = at;
+      sample_plan[at] = $urandom;
+      if (w < NominalLast)
+        at += Interval;
+      else if (w == FirstBurstLast)
+        at += Gap;
+      else
+        at += 1;
+    end
+    strobe_plan[sample_at[Boundary - 1] + Interval / 2] = 1'b1;
+    strobe_plan[sample_at[Boundary - 1] + Interval / 2 + 1] = 1'b1;
+    cycle_limit = sample_at[Count - 1] + 20000;
+    $display("long_burst: samples 0 to %0d every %0d cycles, %0d to %0d one cycle apart, %0d after %0d cycles, %0d to %0d one cycle apart",
+             NominalLast, Interval, NominalLast + 1, FirstBurstLast, FirstBurstLast + 1, Gap, FirstBurstLast + 2,
+             Count - 1);
+    $display("long_burst: the sample count advances %0d in %0d cycles of the bursts, the engine at most %0d", burst_samples,
+             int'(sample_at[Count - 1] - sample_at[NominalLast]),
+             2 * (int'(sample_at[Count - 1] - sample_at[NominalLast]) / PassCycles + 1));
+
+    // the bursts lose samples, at most three in four, and each loss is counted once
+    wait_cycle(sample_at[Count - 1] + 4000);
+    cfg_read(REG_SMP_OVERRUNS, value);
+    overruns = int'(value[15:0]);
+    $display("cycle %0d: %0d of %0d burst samples lost", cycle, overruns, burst_samples);
+    if (overruns == 0)
+      fail("no sample lost in the bursts");
+    if (overruns > burst_samples - burst_samples / 4 + 2)
+      fail($sformatf("%0d samples lost, more than the free buffer cycles allow", overruns));
+    check_events();
+  endtask
+
   // split a list of test names at its commas
   typedef string names_t [$];
 
@@ -1419,6 +1480,8 @@ module carrier_demod_tb;
       run_reset();
     else if (name == "short_pn")
       run_short_pn();
+    else if (name == "long_burst")
+      run_long_burst();
     else
       fail($sformatf("unknown test %s", name));
   endtask

@@ -774,15 +774,22 @@ module finger_engine
   assign delay_stepped = step_down_q ? ((delay_current <= MIN_DELAY) ? MIN_DELAY : delay_current - 9'd1)
                                      : ((delay_current >= MAX_DELAY) ? MAX_DELAY : delay_current + 9'd1);
 
-  // taps stay inside the pass window and were written after reset; a sample stream faster than the
-  // engine can overwrite them later, which is the overrun case and not checked here
+  // Taps stay inside the pass window and were written after reset. Samples closer than 32 cycles, the overrun
+  // case, advance the sample count faster than the engine, whose lag behind the newest sample then grows without a
+  // bound that 12 bits hold. A pass starts at least START_LEAD samples behind, so a lag of 1,024 or more, twice the
+  // ring, arises only in that case, where the taps may have been overwritten; such reads are not checked.
+  localparam logic [11:0] CHECK_LAG = 12'd1024;
+
   logic [8:0]  tap_offset;
+  logic [11:0] tap_lag;
   logic [11:0] tap_age;
 
   assign tap_offset = read_addr - position[8:0];
-  assign tap_age = sample_count - position - {3'd0, tap_offset};
+  assign tap_lag = sample_count - position;
+  assign tap_age = tap_lag - {3'd0, tap_offset};
 
   assert property (@(posedge clk) disable iff (!rst_n)
-    !read_enable || (ring_full && tap_offset <= 9'(DELAY_MAX + 1) && !tap_age[11] && tap_age >= 12'd2));
+    !read_enable || (tap_lag >= CHECK_LAG)
+    || (ring_full && tap_offset <= 9'(DELAY_MAX + 1) && !tap_age[11] && tap_age >= 12'd2));
 
 endmodule

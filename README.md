@@ -24,9 +24,11 @@ either level. No release was made at this commit, since a release run starts fro
 sign-off across the partition boundary.
 
 **RTL freeze.** The RTL is frozen at commit `e2bffc5` ("Select each bank's input vector from a local register"). After it, an RTL change needs a reason from a report, a
-review or a failing test, named in its commit. Two changes followed it: the Q short-PN feedback of the air interface
-(`38c2c63`, which changes the partition's netlist) and the read-to-energy assertion after a demod reset shorter than
-its look-back (`923cd00`, assertion logic only, which synthesis removes).
+review or a failing test, named in its commit. Three changes followed it: the Q short-PN feedback of the air interface
+(`38c2c63`, which changes the partition's netlist), the read-to-energy assertion after a demod reset shorter than
+its look-back (`923cd00`, assertion logic only, which synthesis removes) and the finger engine's tap assertion in the
+overrun case, when samples closer than 32 cycles leave the engine more than 2,048 samples behind (assertion logic
+only).
 
 ## Targets
 
