@@ -21,23 +21,24 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
-# Find the pins within a tenth of their slew or load limit at the slow corner
-set report $::env(REPORTS_DIR)/eco_electrical_before.rpt
-report_check_types -max_slew -max_capacitance -max_count 500 -corner slow > $report
-set weak_nets {}
-set channel [open $report]
-foreach line [split [read $channel] "\n"] {
-  if {[regexp {^(\S+/\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)} $line -> name limit value slack]} {
-    if {$slack < 0.1 * $limit} {
-      set net [get_nets -of_objects [sta::find_pin $name]]
-      if {![dict exists $weak_nets [get_name $net]]} {
-        dict set weak_nets [get_name $net] $net
+# Find the nets with a pin within a tenth of its slew or load limit at the slow corner
+proc weak_nets {report} {
+  report_check_types -max_slew -max_capacitance -max_count 500 -corner slow > $report
+  set weak {}
+  set channel [open $report]
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^(\S+/\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)} $line -> name limit value slack]} {
+      if {$slack < 0.1 * $limit} {
+        set net [get_nets -of_objects [sta::find_pin $name]]
+        if {![dict exists $weak [get_name $net]]} {
+          dict set weak [get_name $net] $net
+        }
       }
     }
   }
+  close $channel
+  return $weak
 }
-close $channel
-utl::info FLW 952 "[dict size $weak_nets] nets near a slew or load limit: [dict keys $weak_nets]"
 
 # Clear the fill and open the routing for edits
 remove_fillers
@@ -63,23 +64,50 @@ proc is_diode {inst} {
   return [string match "sg13g2_antenna*" [[$inst getMaster] getName]]
 }
 
-# Strengthen the driver of each such net: a larger buffer, or a buffer beside any other driver
-dict for {name timing_net} $weak_nets {
-  set driver [[sta::sta_to_db_net $timing_net] getFirstOutput]
-  if {$driver eq "NULL"} {
-    utl::warn FLW 953 "$name has no driving cell"
-    continue
+# Strengthen the driver of each such net: a larger buffer, or a buffer beside any other driver. A larger buffer loads
+# the net ahead of it more (in run make-signoff-7 three upsized buffers took a shared driver from 0.27 to 0.30 pF),
+# so the search repeats on the changed netlist until it finds no new net, at most four rounds.
+proc strengthen {weak_nets} {
+  dict for {name timing_net} $weak_nets {
+    set driver [[sta::sta_to_db_net $timing_net] getFirstOutput]
+    if {$driver eq "NULL"} {
+      utl::warn FLW 953 "$name has no driving cell"
+      continue
+    }
+    set inst [$driver getInst]
+    if {[is_buffer $inst]} {
+      if {[[$inst getMaster] getName] eq "sg13g2_buf_8"} {
+        continue
+      }
+      replace_cell [$inst getName] sg13g2_buf_8
+      utl::info FLW 954 "Upsized [$inst getName] on $name to sg13g2_buf_8"
+    } else {
+      lassign [$inst getLocation] x y
+      insert_buffer -buffer_cell sg13g2_buf_8 -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name eco_drive -net $timing_net
+      utl::info FLW 955 "Buffered $name after [$inst getName]"
+    }
   }
-  set inst [$driver getInst]
-  if {[is_buffer $inst]} {
-    replace_cell [$inst getName] sg13g2_buf_8
-    utl::info FLW 954 "Upsized [$inst getName] on $name to sg13g2_buf_8"
-  } else {
-    lassign [$inst getLocation] x y
-    insert_buffer -buffer_cell sg13g2_buf_8 -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name eco_drive -net $timing_net
-    utl::info FLW 955 "Buffered $name after [$inst getName]"
+}
+
+set done {}
+for {set round 1} {$round <= 4} {incr round} {
+  set weak_nets {}
+  dict for {name net} [weak_nets $::env(REPORTS_DIR)/eco_electrical_round$round.rpt] {
+    if {![dict exists $done $name]} {
+      dict set weak_nets $name $net
+      dict set done $name 1
+    }
   }
+  utl::info FLW 952 "Round $round: [dict size $weak_nets] new nets near a slew or load limit: [dict keys $weak_nets]"
+  if {![dict size $weak_nets]} {
+    break
+  }
+  strengthen $weak_nets
+}
+if {$round > 4} {
+  set left [dict size [weak_nets $::env(REPORTS_DIR)/eco_electrical_left.rpt]]
+  utl::warn FLW 960 "Nets near a slew or load limit after four rounds: see eco_electrical_left.rpt ($left nets)"
 }
 
 # Buffer each port whose net reaches logic directly, as the chains are stitched after the flow buffers its ports.

@@ -27,8 +27,10 @@ sign-off across the partition boundary.
 review or a failing test, named in its commit. Three changes followed it: the Q short-PN feedback of the air interface
 (`38c2c63`, which changes the partition's netlist), the read-to-energy assertion after a demod reset shorter than
 its look-back (`923cd00`, assertion logic only, which synthesis removes) and the finger engine's tap assertion in the
-overrun case, when samples closer than 32 cycles leave the engine more than 2,048 samples behind (assertion logic
-only).
+overrun case, when samples closer than 32 cycles leave the engine more than 2,048 samples behind (`beb88f9`,
+assertion logic only). Synthesis removes assertions after its coarse optimization, so the last change still moved the
+partition's synthesized netlist (14,241 cells in the flow's count, against 14,246 before), and both levels were laid
+out again.
 
 ## Targets
 
