@@ -21,14 +21,14 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
-# Find the nets with a pin within a tenth of its slew or load limit at the slow corner
-proc weak_nets {report} {
+# Find the nets with a pin closer to its slew or load limit at the slow corner than the given share of the limit
+proc near_limit {report share} {
   report_check_types -max_slew -max_capacitance -max_count 500 -corner slow > $report
   set weak {}
   set channel [open $report]
   foreach line [split [read $channel] "\n"] {
     if {[regexp {^(\S+/\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)} $line -> name limit value slack]} {
-      if {$slack < 0.1 * $limit} {
+      if {$slack < $share * $limit} {
         set net [get_nets -of_objects [sta::find_pin $name]]
         if {![dict exists $weak [get_name $net]]} {
           dict set weak [get_name $net] $net
@@ -64,9 +64,7 @@ proc is_diode {inst} {
   return [string match "sg13g2_antenna*" [[$inst getMaster] getName]]
 }
 
-# Strengthen the driver of each such net: a larger buffer, or a buffer beside any other driver. A larger buffer loads
-# the net ahead of it more (in run make-signoff-7 three upsized buffers took a shared driver from 0.27 to 0.30 pF),
-# so the search repeats on the changed netlist until it finds no new net, at most four rounds.
+# Strengthen the driver of each such net: a larger buffer, or a buffer beside any other driver
 proc strengthen {weak_nets} {
   dict for {name timing_net} $weak_nets {
     set driver [[sta::sta_to_db_net $timing_net] getFirstOutput]
@@ -76,11 +74,10 @@ proc strengthen {weak_nets} {
     }
     set inst [$driver getInst]
     if {[is_buffer $inst]} {
-      if {[[$inst getMaster] getName] eq "sg13g2_buf_8"} {
-        continue
+      if {[[$inst getMaster] getName] ne "sg13g2_buf_8"} {
+        replace_cell [$inst getName] sg13g2_buf_8
+        utl::info FLW 954 "Upsized [$inst getName] on $name to sg13g2_buf_8"
       }
-      replace_cell [$inst getName] sg13g2_buf_8
-      utl::info FLW 954 "Upsized [$inst getName] on $name to sg13g2_buf_8"
     } else {
       lassign [$inst getLocation] x y
       insert_buffer -buffer_cell sg13g2_buf_8 -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
@@ -90,25 +87,12 @@ proc strengthen {weak_nets} {
   }
 }
 
-set done {}
-for {set round 1} {$round <= 4} {incr round} {
-  set weak_nets {}
-  dict for {name net} [weak_nets $::env(REPORTS_DIR)/eco_electrical_round$round.rpt] {
-    if {![dict exists $done $name]} {
-      dict set weak_nets $name $net
-      dict set done $name 1
-    }
-  }
-  utl::info FLW 952 "Round $round: [dict size $weak_nets] new nets near a slew or load limit: [dict keys $weak_nets]"
-  if {![dict size $weak_nets]} {
-    break
-  }
-  strengthen $weak_nets
-}
-if {$round > 4} {
-  set left [dict size [weak_nets $::env(REPORTS_DIR)/eco_electrical_left.rpt]]
-  utl::warn FLW 960 "Nets near a slew or load limit after four rounds: see eco_electrical_left.rpt ($left nets)"
-}
+# A fifth of the limit, since the ECO times from the extraction before its changes: after them, the unchanged route
+# of net14190 extracted at 0.279 pF of wire against 0.221 pF before, and its sg13g2_buf_1 driver, a tenth of its limit
+# away before, drove 301.9 fF against 300 fF at the slow corner (run make-signoff-7).
+set weak_nets [near_limit $::env(REPORTS_DIR)/eco_electrical_before.rpt 0.2]
+utl::info FLW 952 "[dict size $weak_nets] nets within a fifth of a slew or load limit: [dict keys $weak_nets]"
+strengthen $weak_nets
 
 # Buffer each port whose net reaches logic directly, as the chains are stitched after the flow buffers its ports.
 # Antenna diodes on a port's net are no logic.
