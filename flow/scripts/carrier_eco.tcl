@@ -154,22 +154,6 @@ foreach bterm [$block getBTerms] {
     if {$driver ne "NULL" && ![is_buffer [$driver getInst]]} {
       insert_buffer -buffer_cell sg13g2_buf_2 -location [list $x $y] -buffer_name eco_port -load_pins [get_ports $name]
       utl::info FLW 947 "Buffered output $name"
-    } elseif {$driver ne "NULL"} {
-      # An output's buffer drives the pin from within 50 um of it. Placement put some of the flow's port buffers up
-      # to 705 um from their pins (sg13g2_buf_1 on sb_rd_data), and a timing model's lumped load at the pin then
-      # misses the wire between buffer and pin: the model pair was up to 0.027 ns optimistic there against flat
-      # timing (run make-signoff-7). Such a buffer gets a sg13g2_buf_4 at the pin, and is itself made a
-      # sg13g2_buf_4 to drive the wire to it.
-      set inst [$driver getInst]
-      lassign [box_center [$inst getBBox]] dx dy
-      set distance [expr {abs($dx - $x) + abs($dy - $y)}]
-      if {$distance > 50} {
-        if {[[$inst getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2}} {
-          replace_cell [$inst getName] sg13g2_buf_4
-        }
-        insert_buffer -buffer_cell sg13g2_buf_4 -location [list $x $y] -buffer_name eco_pin -load_pins [get_ports $name]
-        utl::info FLW 950 "Buffered output $name at its pin, [format %.0f $distance] um from [$inst getName]"
-      }
     }
   }
 }

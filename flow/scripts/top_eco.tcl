@@ -87,11 +87,8 @@ proc strengthen {weak_nets} {
   }
 }
 
-# A fifth of the limit, since the ECO times from the extraction before its changes: after them, the unchanged route
-# of net14190 extracted at 0.279 pF of wire against 0.221 pF before, and its sg13g2_buf_1 driver, a tenth of its limit
-# away before, drove 301.9 fF against 300 fF at the slow corner (run make-signoff-7).
-set weak_nets [near_limit $::env(REPORTS_DIR)/eco_electrical_before.rpt 0.2]
-utl::info FLW 952 "[dict size $weak_nets] nets within a fifth of a slew or load limit: [dict keys $weak_nets]"
+set weak_nets [near_limit $::env(REPORTS_DIR)/eco_electrical_before.rpt 0.1]
+utl::info FLW 952 "Pass 1: [dict size $weak_nets] nets within a tenth of a slew or load limit: [dict keys $weak_nets]"
 strengthen $weak_nets
 
 # Buffer each port whose net reaches logic directly, as the chains are stitched after the flow buffers its ports.
@@ -133,58 +130,100 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 report_worst_slack -max
 report_worst_slack -min
 
-# Legalize only the new and resized cells
-set changed {}
-set held {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
-  }
-}
-utl::info FLW 958 "[llength $changed] new or resized cells"
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-global_connect
-
-# Drop the old wires of every net on a new or resized cell, and route those nets again
-set touched {}
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [lsearch -exact $touched $net] < 0} {
-      lappend touched $net
+# Legalize only the cells that are new or resized since the snapshot, route their nets again in detail and repair
+# antennas on the new wires
+proc legalize_and_route {snapshot pass} {
+  set changed {}
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $snapshot $name] || [dict get $snapshot $name] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
     }
   }
-}
-foreach net $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  utl::info FLW 958 "Pass $pass: [llength $changed] new or resized cells"
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  global_connect
+
+  # Drop the old wires of every net on a new or resized cell, and route those nets again
+  set touched {}
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [lsearch -exact $touched $net] < 0} {
+        lappend touched $net
+      }
+    }
+  }
+  foreach net $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  utl::info FLW 959 "Pass $pass: rerouting [llength $touched] nets"
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$pass.rpt
+
+  # Route in detail with the flow's settings
+  set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
+  detailed_route {*}$route_args
+  for {set round 0} {[check_antennas] && $round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {incr round} {
+    repair_antennas
+    detailed_route {*}$route_args
+  }
+  check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
+  if {![design_is_routed]} {
+    error "Design has unrouted nets after pass $pass of the ECO."
   }
 }
-utl::info FLW 959 "Rerouting [llength $touched] nets"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-# Route in detail with the flow's settings
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
-detailed_route {*}$route_args
+proc snapshot {} {
+  set masters {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
 
-# Repair antennas on the new wires
-for {set round 0} {[check_antennas] && $round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {incr round} {
-  repair_antennas
-  detailed_route {*}$route_args
+legalize_and_route $before 1
+
+# Second pass, timed from the extraction of the first pass's routes, scaled as above. The first pass times from the
+# extraction before its changes, and after them the flat timing of run make-signoff-9 read the top path from
+# u_wht0.out_tag[13] to u_cover.cover_q[18] at -0.095 ns against +0.15 ns in the ECO's own timing, and sign-off of run
+# make-signoff-7 found a driver 1.9 fF over its load limit. The second pass strengthens the drivers within a tenth of
+# a slew or load limit and repairs hold and setup with the same margins.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(OBJECTS_DIR)/eco_pass1.spef
+foreach {corner scale} {slow 1.12 fast 0.88} {
+  set spef [open $::env(OBJECTS_DIR)/eco_pass1.spef]
+  set text [read $spef]
+  close $spef
+  regsub -line {^\*C_UNIT .*$} $text "*C_UNIT $scale PF" text
+  set spef [open $::env(OBJECTS_DIR)/eco_pass1_$corner.spef w]
+  puts -nonewline $spef $text
+  close $spef
+  read_spef -corner $corner $::env(OBJECTS_DIR)/eco_pass1_$corner.spef
 }
-check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
-if {![design_is_routed]} {
-  error "Design has unrouted nets after the ECO."
-}
+report_worst_slack -max
+report_worst_slack -min
+set second [snapshot]
+global_route -start_incremental
+set weak_nets [near_limit $::env(REPORTS_DIR)/eco_electrical_pass1.rpt 0.1]
+utl::info FLW 972 "Pass 2: [dict size $weak_nets] nets within a tenth of a slew or load limit: [dict keys $weak_nets]"
+strengthen $weak_nets
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+report_worst_slack -max
+report_worst_slack -min
+legalize_and_route $second 2
 
 # Fill the rows and join the supplies
 filler_placement $::env(FILL_CELLS)
