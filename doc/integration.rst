@@ -7,10 +7,9 @@ its two FIFO SRAMs fill a column on the east side, and the north-east corner is 
 block connects through 284 signal pins on its four edges and through VDD and VSS straps on TopMetal2. Its ports and
 registers are described in the Acerola-DEMOD interface and its structure in the Acerola-DEMOD specification.
 
-The figures below are read from the delivered layouts and from the sign-off and checks of run make-signoff-6, unless
-they name another run. Run make-signoff-5 built both layouts from the sources (the partition's is that of run
-carrier-eco-2), and run make-signoff-6 ran the top's routed ECO again with a larger setup margin. A
-figure that rests on an abstract view or on typical models only is marked as an estimate.
+The figures below are read from the delivered layouts and from the sign-off and checks of run make-signoff-10, unless
+they name another run. Run make-signoff-10 built both layouts from the sources in a clean clone. A figure that rests
+on an abstract view or on typical models only is marked as an estimate.
 
 Clocks
 ------
@@ -18,8 +17,8 @@ Clocks
 =============== =========== ========== ================= ================= ================================
 Clock           Frequency   Period     Setup uncertainty Hold uncertainty  Mean arrival, slow / typ / fast
 =============== =========== ========== ================= ================= ================================
-``clk_demod``   117.96 MHz  8.477 ns   0.25 ns           0.05 ns           3.13 / 1.98 / 1.34 ns
-``clk_fab``     75 MHz      13.333 ns  0.40 ns           0.05 ns           1.27 / 0.84 / 0.59 ns
+``clk_demod``   117.96 MHz  8.477 ns   0.25 ns           0.05 ns           3.20 / 2.02 / 1.36 ns
+``clk_fab``     75 MHz      13.333 ns  0.40 ns           0.05 ns           1.24 / 0.81 / 0.56 ns
 =============== =========== ========== ================= ================= ================================
 
 Drive the two clocks from unrelated sources. Every crossing between them has its own synchronizer inside the block,
@@ -37,11 +36,11 @@ included, is timed as driven by an ``sg13g2_buf_2``, and every output as loaded 
 The mean arrival is the delay from the clock pin to the clock pins of the top level's registers, averaged over those
 registers at each corner as sign-off measures it, with the partitions counted as macros. Every port
 budget counts from this arrival, not from the clock pin. Balance the modem top's tree so that your registers on the
-block's ports are clocked at the block's mean arrival. A register clocked at the pin instead would lose 3.13 ns of
+block's ports are clocked at the block's mean arrival. A register clocked at the pin instead would lose 3.20 ns of
 every ``clk_demod`` output budget at the slow corner, and the inputs that it launches could change before the
-block's registers have taken the previous value. The registers on the block's port paths lie within 0.17 ns of the
-mean on ``clk_demod`` (83 registers) and within 0.010 ns on ``clk_fab`` (151 registers) at the slow corner,
-and the clock slew at the registers is at most 79 ps at the typical corner.
+block's registers have taken the previous value. The registers on the block's port paths lie within 0.11 ns of the
+mean on ``clk_demod`` (83 registers) and within 0.009 ns on ``clk_fab`` (151 registers) at the slow corner,
+and the clock slew at the registers is at most 108 ps at the typical corner.
 
 Resets
 ------
@@ -193,10 +192,10 @@ own run:
 =================================== ========================================================= ==========
 Figure                              Value                                                     Run
 =================================== ========================================================= ==========
-Power, workload, typical corner     57.3 mW (about 48 mA at 1.2 V), 9.30 mW of it in          make-signoff-6
+Power, workload, typical corner     57.1 mW (about 48 mA at 1.2 V), 9.33 mW of it in          make-signoff-10
                                     each partition
-Static drop inside the top          VSS 0.123% (1.48 mV), VDD 0.115% (1.38 mV)                make-signoff-6
-Static drop inside a partition      VSS 0.068% (0.82 mV), VDD 0.069% (0.83 mV)                make-signoff-6
+Static drop inside the top          VSS 0.153% (1.83 mV), VDD 0.160% (1.92 mV)                make-signoff-10
+Static drop inside a partition      VSS 0.070% (0.84 mV), VDD 0.084% (1.01 mV)                make-signoff-10
 Drop along one full strap           about 4 mV (0.3%) at its middle, fed at both ends,        derived
                                     or about 16 mV (1.3%) at its far end, fed at one end
 =================================== ========================================================= ==========
@@ -215,16 +214,16 @@ Scan chains
 Scan is full and mux-D. Every register of the block is an ``sg13g2_sdfrbpq`` scan flop on one of ten chains, and
 every chain stays inside one clock domain. The top's database shows each of chains 0 to 7 passing
 through exactly one partition with no top register on it. Their lengths are counted in the partition's database
-(carrier-eco-2), which all four instances share.
+(make-signoff-10), which all four instances share.
 
 =============== ================================= ============= ====================== ==============
 Chain           Ports                             Clock         Registers              Counted in
 =============== ================================= ============= ====================== ==============
-2c (c = 0 to 3) ``scan_in[2c]``, ``scan_out[2c]`` ``clk_demod`` 1,706 in ``u_carc``    carrier-eco-2
-2c + 1          ``scan_in[2c+1]``,                ``clk_demod`` 1,707 in ``u_carc``    carrier-eco-2
+2c (c = 0 to 3) ``scan_in[2c]``, ``scan_out[2c]`` ``clk_demod`` 1,706 in ``u_carc``    make-signoff-10
+2c + 1          ``scan_in[2c+1]``,                ``clk_demod`` 1,707 in ``u_carc``    make-signoff-10
                 ``scan_out[2c+1]``
-8               ``scan_in[8]``, ``scan_out[8]``   ``clk_demod`` 5,980 at the top       make-signoff-6
-9               ``scan_in[9]``, ``scan_out[9]``   ``clk_fab``   154 at the top         make-signoff-6
+8               ``scan_in[8]``, ``scan_out[8]``   ``clk_demod`` 5,980 at the top       make-signoff-10
+9               ``scan_in[9]``, ``scan_out[9]``   ``clk_fab``   154 at the top         make-signoff-10
 =============== ================================= ============= ====================== ==============
 
 That is 6,134 registers at the top and 3,413 in each partition, every one of them on a chain. Chain 8 sets the
@@ -366,26 +365,28 @@ parasitics, at every arc and every corner. ``make compare-views`` does it for th
 ``sg13g2_buf_2``. Both accept differences from -0.100 ns to +0.010 ns. An optimistic arc can hide a miss in the
 modem top, so the model may be at most 10 ps optimistic. A pessimistic arc costs only margin, so it may be 100 ps
 pessimistic, about 1% of the ``clk_demod`` period. In run models-1, on the layouts of release 1.0, neither pair met
-the optimistic bound, and the release run of release 1.1 (make-signoff-4) gave the same figures. On the layouts
-of run make-signoff-5 both checks failed, by up to +0.033 ns, because the characterization drove each input pin with
-an ideal edge. With the reference drivers of the list above (run make-signoff-6), the top's pair agrees with its
-netlist within 0.001 ns at every corner on all 1,102 compared port arcs, and the partition's pair agrees with flat
-timing as follows (model slack less flat slack):
+the optimistic bound, and the release run of release 1.1 (make-signoff-4) gave the same figures. The
+characterization now drives each pin with the reference drivers of the list above. On the layouts of run
+make-signoff-10, the top's pair agrees with its netlist within 0.003 ns at every corner on all 1,102 compared port
+arcs, and the partition's pair agrees with flat timing as follows (model slack less flat slack):
 
 ======= ================= ================= ==================== ==================== ==================
 Corner  Setup             Hold              Clock-to-output max  Clock-to-output min  Arcs beyond bound
 ======= ================= ================= ==================== ==================== ==================
-slow    -0.003 to +0.008  -0.007 to +0.003  -0.008 to +0.016     -0.013 to +0.007     6 of 2,920
-typ     -0.004 to +0.006  -0.005 to +0.004  -0.007 to +0.010     -0.013 to +0.005     1 of 2,920
-fast    -0.004 to +0.002  -0.002 to +0.004  -0.007 to +0.021     -0.019 to +0.005     14 of 2,920
+slow    -0.004 to +0.014  -0.011 to +0.005  -0.007 to +0.017     -0.015 to +0.005     20 of 2,920
+typ     -0.006 to +0.010  -0.007 to +0.007  -0.005 to +0.013     -0.011 to +0.004     12 of 2,920
+fast    -0.007 to +0.008  -0.006 to +0.008  -0.005 to +0.027     -0.023 to +0.005     9 of 2,920
 ======= ================= ================= ==================== ==================== ==================
 
-The arcs beyond the bound are late clock-to-output of a few outputs: ``cfg_rdata[5]``, ``[28]``, ``[29]`` and
-``[31]`` at the slow and typical corners, and ``sb_rd_data[19]`` to ``[22]`` of ``u_car2`` and ``u_car3`` at the fast
-corner. At ``u_car3`` ``sb_rd_data[22]`` the output's buffer drives 0.08 pF of wire inside before the top's 0.21 pF
-net, and a table of lumped loads at the pin cannot hold the edge that both give together at the far load. The
-capturing register sees a 0.387 ns edge through the model against 0.487 ns flat, so its setup time is 0.020 ns
-shorter, a figure traced on the layouts of run make-signoff-5. Until these outputs are fixed, time their paths flat.
+The arcs beyond the bound are late clock-to-output of a few outputs, ``cfg_rdata[5]`` of ``u_car3`` the worst at the
+slow and typical corners (+0.017 and +0.013 ns) and ``sb_rd_data[21]`` of ``u_car3`` at the fast corner (+0.027 ns),
+and at the slow corner five setup arcs (up to +0.014 ns). The error at an output grows with the top's net on it: at
+``sb_rd_data[21]`` it is +0.006 ns for ``u_car0`` and +0.027 ns for ``u_car3`` at the fast corner. Most outputs are
+driven by the flow's port buffers (``sg13g2_buf_1``), which placement moved up to 705 um from their pins, and a table
+of lumped loads at the pin cannot hold the edge that this wire and the top's net give together at the far load. On
+the layouts of run make-signoff-7, whose partition is the delivered one, the register behind ``sb_rd_data[21]`` of
+``u_car3`` saw a 0.387 ns edge through the model against 0.485 ns flat at the fast corner, so its setup time was
+0.019 ns shorter. Until these outputs are fixed, time their paths flat.
 
 Fill and density
 ~~~~~~~~~~~~~~~~

@@ -43,7 +43,7 @@ ownership show both the release and the new slot. In every ``+case`` run but the
 slot read reads the SRAM being written at a random address. Between 512 and 1,855 of these reads meet a write in one
 run, and every slot read later must still match the model. The workload run leaves these reads out, because its
 activity gives the power figure and stands for the top's reader, which reads a slot only once it is announced. Its
-activity gives the partition 9.301 mW at the typical corner (run make-signoff-5). With these reads in the workload
+activity gives the partition 9.329 mW at the typical corner (run make-signoff-10). With these reads in the workload
 run the partition read 18.65 mW, 8.92 mW of it in the SRAMs (run make-signoff-1).
 
 ``short_pn`` forms the I and Q sequences in the bench from the recurrences of the air interface's polynomials,

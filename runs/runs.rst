@@ -15,7 +15,13 @@ Run make-signoff-4 is release 1.1: ``make release`` from a clean clone of commit
 the partition's ECO by query on the netlist with the corrected Q short-PN feedback, and run make-signoff-5 is
 ``make signoff`` from a clean clone of commit ``92695f5``, which rebuilt both levels with it and recorded their
 sign-off figures. Run make-signoff-6 is ``make signoff`` in the working build on the same layouts, with the top's
-routed ECO run again at a setup margin of 0.15 ns; it recorded the sign-off figures that stand now.
+routed ECO run again at a setup margin of 0.15 ns. Run make-signoff-7 is ``make release`` from a clean clone of
+commit ``beb88f9`` (the tap assertion in the overrun case), which laid both levels out anew and failed the release
+bars and the top's electrical check. Run make-signoff-8 was ``make signoff`` in the same build at commit ``4f8d3f5``,
+stopped at its top sign-off when its ECO was seen to buffer the same drivers again and again; it has no record. Run
+make-signoff-9 is ``make signoff`` in the same build at commit ``3884f47``, which failed flat timing, the top's clock
+slew, the stricter antenna deck and compare-views. Run make-signoff-10 is ``make signoff`` from a clean clone of
+commit ``f2406a9``, whose sign-off figures stand now; the cells of make-signoff-7 were not counted.
 
 ================ ============= ========= ======== ======== ========= ======== ======= ========== ==========
 Run              Level         Stage     WNS (ns) TNS (ns) Hold (ns) Overflow DRC     Area (um2) Cells
@@ -55,4 +61,9 @@ make-signoff-5   carrier_demod sign-off  +0.324   0.000    +0.023    0        0 
 make-signoff-5   demod_top     sign-off  +0.166   0.000    +0.073    0        0       831,282    47,086
 make-signoff-6   carrier_demod sign-off  +0.324   0.000    +0.023    0        0       386,767    18,272
 make-signoff-6   demod_top     sign-off  +0.368   0.000    +0.072    0        0       831,246    47,075
+make-signoff-7   carrier_demod sign-off  +0.560   0.000    +0.053    0        0       387,904    not counted
+make-signoff-7   demod_top     sign-off  +0.327   0.000    +0.076    0        0       800,420    not counted
+make-signoff-9   carrier_demod sign-off  +0.560   0.000    +0.054    0        0       388,920    not counted
+make-signoff-10  carrier_demod sign-off  +0.560   0.000    +0.053    0        0       387,904    18,412
+make-signoff-10  demod_top     sign-off  +0.443   0.000    +0.076    0        0       800,501    44,451
 ================ ============= ========= ======== ======== ========= ======== ======= ========== ==========

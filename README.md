@@ -7,21 +7,19 @@ slot buffer. The shared top (`demod_top`) tests every slot against preamble hypo
 decovers the data of each detected packet and streams it to the turbo decoder. Control is through an AHB-Lite
 register port. The design has 14 SRAMs: three in each partition and two at the top.
 
-<img src="runs/img/make_signoff_6_top.png" alt="demod_top, final layout of run make-signoff-6" width="560">
+<img src="runs/img/make_signoff_10_top.png" alt="demod_top, final layout of run make-signoff-10" width="560">
 
-The picture shows the final top of run `make-signoff-6` (four partitions west, the top column east with the two
+The picture shows the final top of run `make-signoff-10` (four partitions west, the top column east with the two
 elastic-buffer SRAMs at its south-east, the trim-fuse keep-out at the north-east corner).
 
-**Status.** The figures below come from run `make-signoff-6`: `make signoff` in the working build at commit
-`2712cd3`, whose layouts are those that `make signoff` built from an empty `build/` in run `make-signoff-5`, with the
-top's routed ECO run again at a setup margin of 0.15 ns. Both levels gave SIGNOFF PASS (`carrier_demod: 29 passed`,
-`demod_top: 30 passed`, with `--record`), and every project check and every check's test passed but `compare-views`
-and its test: the partition's model pair is up to 0.021 ns optimistic on 6 to 14 late clock-to-output arcs a corner
-(`compare_views` in `signoff/pending`). The other open items in `signoff/pending` are the placed-cell count against the
-estimate and the cell table's hierarchical synthesis against the flat one. The tool did not check metal density at
-either level. No release was made at this commit, since a release run starts from an empty `build/`; release 1.1
-(`2eeb12d`) remains the last release, and it has the reversed Q feedback. Flat timing over both levels is the hold
-sign-off across the partition boundary.
+**Status.** The figures below come from run `make-signoff-10`: `make signoff` from an empty `build/` in a clean clone
+of commit `f2406a9`. Both levels gave SIGNOFF PASS (`carrier_demod: 28 passed`, `demod_top: 29 passed`, with
+`--record`; the clean clone has no specification lock beside it, so `lock` is not applicable there), and every
+project check and every check's test passed but `compare-views` and its test: the partition's model pair is up to
+0.027 ns optimistic on 9 to 20 arcs a corner, most of them late clock-to-output (`compare_views` in
+`signoff/pending`). The other open items in `signoff/pending` are the placed-cell count against the estimate and the
+cell table's hierarchical synthesis against the flat one. The tool did not check metal density at either level.
+Release 1.1 (`2eeb12d`) remains the last release, and it has the reversed Q feedback. Flat timing over both levels is the hold sign-off across the partition boundary.
 
 **RTL freeze.** The RTL is frozen at commit `e2bffc5` ("Select each bank's input vector from a local register"). After it, an RTL change needs a reason from a report, a
 review or a failing test, named in its commit. Three changes followed it: the Q short-PN feedback of the air interface
@@ -39,23 +37,23 @@ with 5% OCV; hold is at the fast corner, 1.32 V, -40 C.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Demod clock | 117.96 MHz (8.477 ns) | partition: setup +0.324 ns; top: +0.368 ns; flat over both levels: +0.104 ns | make-signoff-6 |
-| Hold | 0 | partition: +0.023 ns at the fast corner; top: +0.072 ns; flat over both levels: +0.017 ns | make-signoff-6 |
-| Partition clock insertion | 3.0 ns at slow | 1.83 ns mean, 0.37 ns skew | make-signoff-6 |
-| Transforms of both banks per 1,000 cycles | at least 1,000 | 1000 | make-signoff-6 (top bench, workload run) |
-| Sample overruns at 1.2288 Mcps | 0 | 0 at both levels | make-signoff-6 (workload runs) |
-| Placed cells over all levels | about 79,000 | 104,527 placed (4 x 16,362 + 39,079), 120,163 in the final layouts (4 x 18,272 + 47,075) | make-signoff-6 |
-| Starting utilization | 52% partition, 54% top | 52.3% (partition), 53.2% (top column) | make-signoff-6 |
-| Die aspect | 1.3:1 | 1.3017 (3,119.5 x 2,396.5 um); die area 1,346,376 um2 (partition) and 7,475,993 um2 (top) against 1,355,000 and 7,500,000 | make-signoff-6 |
-| Banned cells | 0 | 0 in both final netlists and GDS | make-signoff-6 |
-| Static IR drop | 3% per rail (2.0% partition, 1.0% top) | partition 0.069%, top 0.123%, 0.193% added over the levels | make-signoff-6 |
-| Hold buffers | under 10% of cell area | partition 3.11%, top 7.05% | make-signoff-6 |
-| Routing, DRC, LVS | clean | partition: 0 router violations, DRC 0, LVS clean; top: 0 router violations, DRC 0, LVS clean (density not checked) | make-signoff-6 |
-| Scan chains | every chain shifts | both final netlists: all ten chains, 0 mismatches | make-signoff-6 |
-| Coverage | 90% lines and branches | partition 99.4% / 98.9%, top 98.1% / 96.0% | make-signoff-6 |
-| Mutants | 85% of 30, 70% of 20 | partition 30 / 30 and 18 / 20, top 28 / 30 and 18 / 20 | make-signoff-6 |
-| Clock balance between the levels | within 0.1 ns | partitions' registers within +0.029 ns of the top's mean (slow) and +0.025 ns (fast) | make-signoff-6 |
-| Fuse keep-out | no cells, no routing below TopMetal2 | 0 cells or shapes below TopMetal2, every layer below TopMetal2 blocked there | make-signoff-6 |
+| Demod clock | 117.96 MHz (8.477 ns) | partition: setup +0.560 ns; top: +0.443 ns; flat over both levels: +0.161 ns | make-signoff-10 |
+| Hold | 0 | partition: +0.053 ns at the fast corner; top: +0.076 ns; flat over both levels: +0.031 ns | make-signoff-10 |
+| Partition clock insertion | 3.0 ns at slow | 1.80 ns mean, 0.39 ns skew | make-signoff-10 |
+| Transforms of both banks per 1,000 cycles | at least 1,000 | 1000 | make-signoff-10 (top bench, workload run) |
+| Sample overruns at 1.2288 Mcps | 0 | 0 at both levels | make-signoff-10 (workload runs) |
+| Placed cells over all levels | about 79,000 | 102,989 placed (4 x 16,281 + 37,865), 118,099 in the final layouts (4 x 18,412 + 44,451) | make-signoff-10 |
+| Starting utilization | 52% partition, 54% top | 52.3% (partition), 53.2% (top column) | make-signoff-10 |
+| Die aspect | 1.3:1 | 1.3017 (3,119.5 x 2,396.5 um); die area 1,346,376 um2 (partition) and 7,475,992 um2 (top) against 1,355,000 and 7,500,000 | make-signoff-10 |
+| Banned cells | 0 | 0 in both final netlists and GDS | make-signoff-10 |
+| Static IR drop | 3% per rail (2.0% partition, 1.0% top) | partition 0.084%, top 0.160%, 0.243% added over the levels | make-signoff-10 |
+| Hold buffers | under 10% of cell area | partition 4.20%, top 4.42% | make-signoff-10 |
+| Routing, DRC, LVS | clean | partition: 0 router violations, DRC 0, LVS clean; top: 0 router violations, DRC 0, LVS clean (density not checked) | make-signoff-10 |
+| Scan chains | every chain shifts | both final netlists: all ten chains, 0 mismatches | make-signoff-10 |
+| Coverage | 90% lines and branches | partition 99.4% / 98.9%, top 98.1% / 96.0% | make-signoff-10 |
+| Mutants | 85% of 30, 70% of 20 | partition 30 / 30 and 18 / 20, top 28 / 30 and 18 / 20 | make-signoff-10 |
+| Clock balance between the levels | within 0.1 ns | partitions' registers within +0.048 ns of the top's mean (slow) and +0.028 ns (fast) | make-signoff-10 |
+| Fuse keep-out | no cells, no routing below TopMetal2 | 0 cells or shapes below TopMetal2, every layer below TopMetal2 blocked there | make-signoff-10 |
 
 ## Release 1.0
 
@@ -85,16 +83,18 @@ partition boundary. Release 1.0 stays buildable at commit `f671f18`.
 
 ## Current state after release 1.1
 
-The Q short-PN generator's feedback now follows the air interface's polynomial (release 1.1 despread a real forward
-link to noise), the read-to-energy assertion leaves out reads issued before a short demod reset, the partition bench
-has the test `short_pn` and the top bench the run `demod_reset_short`, the bank-throughput bar is 1,000 transforms per
-1,000 cycles, and the partition's routed ECO finds its repairs by query. Both levels were laid out again from
-synthesis (run `make-signoff-5`). The top's routed ECO now closes setup with a margin of 0.15 ns, which flat timing
-needs (run `make-signoff-6`; the margin of 0.05 ns of run `make-signoff-5` is that of commit `92695f5`). The hand-off
-models are characterized from pins driven by reference drivers, which brought the top's model pair within the
-integrator check's bounds. Release 1.1 stays buildable at commit `2eeb12d` and release 1.0 at `f671f18`; the
-partition ECO of those releases, which names its repairs for their layout, is kept as
-`eco/release-1/carrier_eco.tcl` and runs at commit `2eeb12d` (as `flow/scripts/carrier_eco.tcl`).
+Since release 1.1 the Q short-PN generator follows the air interface's polynomial (release 1.1 despread a real forward
+link to noise), the read-to-energy assertion leaves out reads issued before a short demod reset, the finger engine's
+tap assertion leaves out the overrun case, the partition bench has the tests `short_pn` and `long_burst` and the top
+bench the run `demod_reset_short`, the bank-throughput bar is 1,000 transforms per 1,000 cycles, the partition's
+routed ECO finds its repairs by query, the top's routed ECO runs in two passes with a setup margin of 0.15 ns (the
+second timed from the extraction of the first pass's routes), and the hand-off models are characterized from pins
+driven by reference drivers. Both levels were laid out from the sources in run `make-signoff-10`.
+
+Release 1.1 stays buildable at commit `2eeb12d` and release 1.0 at `f671f18`. The routed ECOs of those releases,
+which the current layouts no longer need, are kept outside the build and CI as `eco/release-1/carrier_eco.tcl` and
+`eco/release-1/top_eco.tcl`; they run at commit `2eeb12d`, as `flow/scripts/carrier_eco.tcl` and
+`flow/scripts/top_eco.tcl`.
 
 ## Layout of the repository
 
@@ -127,7 +127,7 @@ The test command is `make test`, which `.ci/run` calls.
 | Command | What it does |
 |---|---|
 | `make test` | everything CI runs: views, banned-cell check self-test, model self-test, cases regenerated and compared, the exhaustive energy-sum test, `signoff run --only lock,design,bench` at both levels, `signoff run --early` at both levels, the partition through global placement with the flow and floorplan checks, the four-state check, and mutants with coverage at both levels |
-| `make signoff` | from an empty `build/`: both levels to GDS with their ECOs, `signoff run --record` at the partition and then at the top, and every project check (scan shift, four-state, flat timing with the clock balance, hold-buffer share, banned cells and floorplan targets, IR-drop share, stricter antenna deck, hand-off views with the integrator's read check and the comparison of the partition's models with flat timing, and each check's test on bad inputs), one result line each; steps that do not depend on each other run side by side in lanes of fixed thread counts (8 flow threads, 15 at most in all), so that a run repeats; it took 191 and 154 minutes (runs make-signoff-1 and make-signoff-2) and runs outside CI |
+| `make signoff` | from an empty `build/`: both levels to GDS with their ECOs, `signoff run --record` at the partition and then at the top, and every project check (scan shift, four-state, flat timing with the clock balance, hold-buffer share, banned cells and floorplan targets, IR-drop share, stricter antenna deck, hand-off views with the integrator's read check and the comparison of the partition's models with flat timing, and each check's test on bad inputs), one result line each; steps that do not depend on each other run side by side in lanes of fixed thread counts (8 flow threads, 15 at most in all), so that a run repeats; it took 78 minutes on 15 cores (run make-signoff-10) and runs outside CI |
 | `make release` | `make signoff` with `signoff run --release` at both levels in place of `--record`: the release bars, and every figure compared with the committed `runs/signoff.csv` |
 | `make handoff`, `make integrator-check` | the hand-off views of both levels into `build/handoff` (GDS, abstract LEF, an early and a late timing model at each of three corners, netlists, SPEF at three corners, stand-alone SDC of each mode), and fresh OpenROAD and OpenSTA sessions that read them as the modem top would and compare the `demod_top` model pair's port arcs with the block timed from its netlists and parasitics, within -0.100 to +0.010 ns of slack |
 | `make compare-views`, `make model-pair-test` | the partition's model pair against flat timing, arc by arc at every pin of all four instances and at every top endpoint whose worst path crosses a partition pin, at three corners and within the same bounds; and each named reader (OpenSTA and OpenROAD, with `read_liberty -min/-max` and with `define_scene`) checked to take a pair's early arcs for minimum analysis |
