@@ -21,7 +21,8 @@ bars and the top's electrical check. Run make-signoff-8 was ``make signoff`` in 
 stopped at its top sign-off when its ECO was seen to buffer the same drivers again and again; it has no record. Run
 make-signoff-9 is ``make signoff`` in the same build at commit ``3884f47``, which failed flat timing, the top's clock
 slew, the stricter antenna deck and compare-views. Run make-signoff-10 is ``make signoff`` from a clean clone of
-commit ``f2406a9``, whose sign-off figures stand now; the cells of make-signoff-7 were not counted.
+commit ``f2406a9``, whose sign-off figures stand now; the cells of make-signoff-7 were not counted. Run make-signoff-11
+is release 1.2: ``make release`` from a clean clone of commit ``d2f8b4d``, with the layouts of run make-signoff-10.
 
 ================ ============= ========= ======== ======== ========= ======== ======= ========== ==========
 Run              Level         Stage     WNS (ns) TNS (ns) Hold (ns) Overflow DRC     Area (um2) Cells
@@ -66,4 +67,6 @@ make-signoff-7   demod_top     sign-off  +0.327   0.000    +0.076    0        0 
 make-signoff-9   carrier_demod sign-off  +0.560   0.000    +0.054    0        0       388,920    not counted
 make-signoff-10  carrier_demod sign-off  +0.560   0.000    +0.053    0        0       387,904    18,412
 make-signoff-10  demod_top     sign-off  +0.443   0.000    +0.076    0        0       800,501    44,451
+make-signoff-11  carrier_demod sign-off  +0.560   0.000    +0.053    0        0       387,904    18,412
+make-signoff-11  demod_top     sign-off  +0.443   0.000    +0.076    0        0       800,501    44,451
 ================ ============= ========= ======== ======== ========= ======== ======= ========== ==========

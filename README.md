@@ -19,7 +19,7 @@ project check and every check's test passed but `compare-views` and its test: th
 0.027 ns optimistic on 9 to 20 arcs a corner, most of them late clock-to-output (`compare_views` in
 `signoff/pending`). The other open items in `signoff/pending` are the placed-cell count against the estimate and the
 cell table's hierarchical synthesis against the flat one. The tool did not check metal density at either level.
-Release 1.1 (`2eeb12d`) remains the last release, and it has the reversed Q feedback. Flat timing over both levels is the hold sign-off across the partition boundary.
+Release 1.2 (`d2f8b4d`, run `make-signoff-11`, below) is the current release, with the same layouts. Flat timing over both levels is the hold sign-off across the partition boundary.
 
 **RTL freeze.** The RTL is frozen at commit `e2bffc5` ("Select each bank's input vector from a local register"). After it, an RTL change needs a reason from a report, a
 review or a failing test, named in its commit. Three changes followed it: the Q short-PN feedback of the air interface
@@ -81,15 +81,21 @@ needed a waiver of 0.045 ns on hold and late clock-to-output, which the integrat
 from release 1.0 (placed cells, cell table). Flat timing over both levels stays the hold sign-off across the
 partition boundary. Release 1.0 stays buildable at commit `f671f18`.
 
-## Current state after release 1.1
+## Release 1.2
 
-Since release 1.1 the Q short-PN generator follows the air interface's polynomial (release 1.1 despread a real forward
-link to noise), the read-to-energy assertion leaves out reads issued before a short demod reset, the finger engine's
-tap assertion leaves out the overrun case, the partition bench has the tests `short_pn` and `long_burst` and the top
-bench the run `demod_reset_short`, the bank-throughput bar is 1,000 transforms per 1,000 cycles, the partition's
-routed ECO finds its repairs by query, the top's routed ECO runs in two passes with a setup margin of 0.15 ns (the
-second timed from the extraction of the first pass's routes), and the hand-off models are characterized from pins
-driven by reference drivers. Both levels were laid out from the sources in run `make-signoff-10`.
+Release 1.2 is commit `d2f8b4d`, run `make-signoff-11`: `make release` from a clean clone of that commit. Against
+release 1.1 it has the Q short-PN generator on the air interface's polynomial (release 1.1 despread a real forward
+link to noise), the read-to-energy assertion that leaves out reads issued before a short demod reset, the finger
+engine's tap assertion that leaves out the overrun case, the partition bench tests `short_pn` and `long_burst` and the
+top bench run `demod_reset_short`, the bank-throughput bar at 1,000 transforms per 1,000 cycles, the partition's
+routed ECO by query, the top's routed ECO in two passes with a setup margin of 0.15 ns (the second timed from the
+extraction of the first pass's routes), and hand-off models characterized from pins driven by reference drivers.
+Verdicts: `SIGNOFF PASS carrier_demod: 29 passed` and `SIGNOFF PASS demod_top: 30 passed`, both with `--release`,
+whose bars compare every figure with the record of run `make-signoff-10`; both final DEFs equal those of that run.
+Every project check and every check's test passed but `compare-views` and its test. Open in the release: the three
+rows of `signoff/pending` (placed cells against the estimate, the cell table's two syntheses, and the partition's
+model pair against flat timing, up to 0.027 ns optimistic on late clock-to-output), and metal density, which the tool
+did not check. Commits after the release change only `runs/` and the documentation.
 
 Release 1.1 stays buildable at commit `2eeb12d` and release 1.0 at `f671f18`. The routed ECOs of those releases,
 which the current layouts no longer need, are kept outside the build and CI as `eco/release-1/carrier_eco.tcl` and
