@@ -30,7 +30,7 @@ plan of work but has no result yet.
      - The read path crosses the partition without extra registers and the bound counts from each word's issue to
        the first energy that includes it (10 cycles for the first word, 7 for the last).
      - RTL assertion on every read in every top run; placed timing of the read path
-     - passes in every top run; the routed top meets setup after its ECO (runs top-eco-3, signoff-5)
+     - passes in every top run; the routed top meets setup at sign-off, +0.443 ns (run make-signoff-10)
    * - DR-3
      - Decover gives 8 to 16 words a cycle over four carriers against a FIFO that takes one.
      - medium
@@ -80,8 +80,9 @@ plan of work but has no result yet.
      - high
      - The top column reaches 0.83 of the die width, with the AHB slave beside the keep-out, and is sized from the
        first synthesis.
-     - floorplan check at the first placement of both levels
-     - column sized from synthesis to 0.77 W; floorplan check 17 of 17 at both levels (run top-place-4)
+     - floorplan check at placement and layout checks on the final layout of both levels
+     - column sized from synthesis to 0.77 W; the layout checks pass on both final layouts, 14 of 14 in the
+       partition and 18 of 18 at the top (run make-signoff-10)
    * - DR-10
      - Clock and reset pins on the west edge of the partition put 7.8 mm of clock path before the east-edge registers
        and fail hold at the boundary.
@@ -90,25 +91,23 @@ plan of work but has no result yet.
        gives each partition's clock pin a buffer chain towards the top's mean register arrival, which the top's ECO
        corrects to the offset that flat timing of the routed top finds.
      - flat timing after the first routed pass, with the partitions' mean clock arrival against the top's
-     - passes: the partitions' registers lie within 0.091 ns of the top's mean at both corners, and flat timing of
-       both final layouts passes in both modes (setup +0.005 ns, hold +0.024 ns; runs flat-1, top-eco-3). In run
-       top-eco-1, before the balance, they were 0.52 to 0.61 ns early at the slow corner.
+     - passes: the partitions' registers lie within +0.048 ns (slow) and +0.028 ns (fast) of the top's mean, and
+       flat timing of both final layouts passes in both modes (setup +0.161 ns, hold +0.031 ns; run
+       make-signoff-10)
    * - DR-11
      - SRAM address and data hold is 0.85 to 0.96 ns at the slow corner, not the 0.35 ns of the fast corner.
      - medium
      - Each SRAM is clocked about 0.5 ns early and the remaining hold is fixed with buffers (about 650 a partition).
      - hold at both corners in the first routed pass; hold-buffer share
-     - passes in the partition (runs carrier-eco-1, signoff-3): SRAMs clocked 0.37 to 0.57 ns early, hold +0.051 ns
-       at the fast corner with no SRAM pin failing, 975 hold buffers (3.65% of cell area); the top has 2,466 hold
-       buffers (4.46%, run top-eco-3)
+     - passes in the partition (run make-signoff-10): SRAMs clocked 0.32 to 0.65 ns ahead of the registers' mean at
+       the slow corner, hold +0.053 ns at the fast corner, 1,123 hold buffers (4.20% of cell area); the top has
+       2,440 hold buffers (4.42%)
    * - DR-12
      - Registering ``scan_en`` or ``test_mode`` at the partition boundary breaks the first shift cycle.
      - medium
      - Clock, reset, ``scan_en``, ``test_mode`` and the slot-read path are the only unregistered partition ports.
      - scan-shift simulation through every chain
-     - passes on both final netlists (runs carrier-eco-1 and top-eco-3), all ten chains with 0 mismatches; it first
-       failed on the top's two own chains, whose reset-state synchronizers were reset from registers on the chains
-       (fixed in the RTL)
+     - passes on both final netlists (run make-signoff-10), all ten chains with 0 mismatches
    * - DR-13
      - A fabric reset named like the AHB ports would take the AHB port budget.
      - medium

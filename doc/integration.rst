@@ -364,11 +364,9 @@ parasitics, at every arc and every corner. ``make compare-views`` does it for th
 ``demod_top`` and ``make integrator-check`` for the top's pair in a wrapper that drives every input with a
 ``sg13g2_buf_2``. Both accept differences from -0.100 ns to +0.010 ns. An optimistic arc can hide a miss in the
 modem top, so the model may be at most 10 ps optimistic. A pessimistic arc costs only margin, so it may be 100 ps
-pessimistic, about 1% of the ``clk_demod`` period. In run models-1, on the layouts of release 1.0, neither pair met
-the optimistic bound, and the release run of release 1.1 (make-signoff-4) gave the same figures. The
-characterization now drives each pin with the reference drivers of the list above. On the layouts of run
-make-signoff-10, the top's pair agrees with its netlist within 0.003 ns at every corner on all 1,102 compared port
-arcs, and the partition's pair agrees with flat timing as follows (model slack less flat slack):
+pessimistic, about 1% of the ``clk_demod`` period. On the layouts of run make-signoff-10, the top's pair agrees
+with its netlist within 0.003 ns at every corner on all 1,102 compared port arcs, and the partition's pair agrees
+with flat timing as follows (model slack less flat slack):
 
 ======= ================= ================= ==================== ==================== ==================
 Corner  Setup             Hold              Clock-to-output max  Clock-to-output min  Arcs beyond bound
@@ -378,15 +376,50 @@ typ     -0.006 to +0.010  -0.007 to +0.007  -0.005 to +0.013     -0.011 to +0.00
 fast    -0.007 to +0.008  -0.006 to +0.008  -0.005 to +0.027     -0.023 to +0.005     9 of 2,920
 ======= ================= ================= ==================== ==================== ==================
 
-The arcs beyond the bound are late clock-to-output of a few outputs, ``cfg_rdata[5]`` of ``u_car3`` the worst at the
-slow and typical corners (+0.017 and +0.013 ns) and ``sb_rd_data[21]`` of ``u_car3`` at the fast corner (+0.027 ns),
-and at the slow corner five setup arcs (up to +0.014 ns). The error at an output grows with the top's net on it: at
-``sb_rd_data[21]`` it is +0.006 ns for ``u_car0`` and +0.027 ns for ``u_car3`` at the fast corner. Most outputs are
-driven by the flow's port buffers (``sg13g2_buf_1``), which placement moved up to 705 um from their pins, and a table
-of lumped loads at the pin cannot hold the edge that this wire and the top's net give together at the far load. On
-the layouts of run make-signoff-7, whose partition is the delivered one, the register behind ``sb_rd_data[21]`` of
-``u_car3`` saw a 0.387 ns edge through the model against 0.485 ns flat at the fast corner, so its setup time was
-0.019 ns shorter. Until these outputs are fixed, time their paths flat.
+Every arc beyond the bound is at one of the partition pins below, and none is at ``u_car0``. For each pin the table
+gives the largest difference at each corner at which one of its arcs is beyond the bound (a dash where all its arcs
+are within it); the figures are rounded to 1 ps, and each of them lies above 0.010 ns before rounding. The last column
+counts the top endpoints, registers of the top's slot readers and hypothesis scheduler, whose worst path crosses that
+pin and which flat timing finds more than 0.010 ns worse than the models do. ``sb_rd_data[36]`` of ``u_car3`` is
+listed for such an endpoint at the fast corner, where its own arcs are within the bound.
+
+========== ================== ======================= ======== ======== ======== ==========================
+Instance   Pin                Arc                     slow     typ      fast     Top endpoints beyond bound
+========== ================== ======================= ======== ======== ======== ==========================
+``u_car1`` ``scan_in[0]``     setup                   +0.011   \-       \-
+``u_car2`` ``scan_in[0]``     setup                   +0.011   \-       \-
+``u_car3`` ``scan_in[0]``     setup                   +0.014   \-       \-
+``u_car2`` ``sb_rd_data[21]`` clock-to-output, late   \-       +0.011   +0.015   4 (fast)
+``u_car3`` ``cfg_rdata[1]``   clock-to-output, late   +0.014   +0.012   \-
+``u_car3`` ``cfg_rdata[2]``   clock-to-output, late   \-       +0.011   \-
+``u_car3`` ``cfg_rdata[4]``   clock-to-output, late   +0.016   +0.012   \-
+``u_car3`` ``cfg_rdata[5]``   clock-to-output, late   +0.017   +0.013   +0.011
+``u_car3`` ``cfg_rdata[8]``   clock-to-output, late   +0.011   +0.010   \-
+``u_car3`` ``cfg_rdata[9]``   clock-to-output, late   +0.010   \-       \-
+``u_car3`` ``cfg_rdata[31]``  clock-to-output, late   +0.014   +0.012   \-
+``u_car3`` ``sb_rd_data[7]``  clock-to-output, late   +0.011   \-       +0.010   4 (slow), 4 (fast)
+``u_car3`` ``sb_rd_data[20]`` clock-to-output, late   \-       \-       +0.021   4 (fast)
+``u_car3`` ``sb_rd_data[21]`` clock-to-output, late   \-       \-       +0.027   4 (fast)
+``u_car3`` ``sb_rd_data[25]`` clock-to-output, late   +0.010   \-       \-
+``u_car3`` ``sb_rd_data[36]`` clock-to-output, late   \-       +0.010   \-       1 (fast)
+``u_car3`` ``sb_rd_data[40]`` clock-to-output, late   +0.011   \-       +0.010   4 (fast)
+``u_car3`` ``sb_rd_data[55]`` clock-to-output, late   +0.011   \-       \-       4 (slow)
+``u_car3`` ``sb_slot_ready``  clock-to-output, late   +0.012   \-       \-       1 (slow)
+========== ================== ======================= ======== ======== ======== ==========================
+
+The setup arcs are at the scan inputs, which carry data only in the shift mode; the models time them in the
+functional mode, where they are constrained but carry no data. The error at an output grows with the top's net on
+it: at ``sb_rd_data[21]`` it is +0.006 ns for ``u_car0`` and +0.027 ns for ``u_car3`` at the fast corner. Most
+outputs are driven by the flow's port buffers (``sg13g2_buf_1``), which placement moved up to 705 um from their
+pins, and a table of lumped loads at the pin cannot hold the edge that this wire and the top's net give together at
+the far load. On the layouts of run make-signoff-7, whose partition is the delivered one, the register behind
+``sb_rd_data[21]`` of ``u_car3`` saw a 0.387 ns edge through the model against 0.485 ns flat at the fast corner, so
+its setup time was 0.019 ns shorter.
+
+Where you time ``demod_top`` with the partition's pair, time flat, at every corner, every path through a pin of this
+table at its instance: the paths from the partition's registers through each listed output into the top, and the
+paths from the top through each listed ``scan_in[0]`` into the partition. Flat timing reads the netlists and
+parasitics of both levels as in Hand-off views.
 
 Fill and density
 ~~~~~~~~~~~~~~~~

@@ -45,7 +45,8 @@ Sample ports
 
 A sample is taken in every ``clk_demod`` cycle in which ``smpC_valid`` is high. The nominal interval is 48 cycles.
 The partition serves intervals down to 32 cycles. At shorter intervals a sample can be lost and is counted in
-``SMP_OVERRUNS``.
+``SMP_OVERRUNS``, and the finger engine falls behind; what is then not specified, and until when, is given in the
+Acerola-DEMOD specification, section Combining position.
 
 Slot strobes
 ------------

@@ -43,26 +43,23 @@ ownership show both the release and the new slot. In every ``+case`` run but the
 slot read reads the SRAM being written at a random address. Between 512 and 1,855 of these reads meet a write in one
 run, and every slot read later must still match the model. The workload run leaves these reads out, because its
 activity gives the power figure and stands for the top's reader, which reads a slot only once it is announced. Its
-activity gives the partition 9.329 mW at the typical corner (run make-signoff-10). With these reads in the workload
-run the partition read 18.65 mW, 8.92 mW of it in the SRAMs (run make-signoff-1).
+activity gives the partition 9.329 mW at the typical corner (run make-signoff-10).
 
 ``short_pn`` forms the I and Q sequences in the bench from the recurrences of the air interface's polynomials,
 ``i(n) = i(n-15) ^ i(n-10) ^ i(n-8) ^ i(n-7) ^ i(n-6) ^ i(n-2)`` and ``q(n) = q(n-15) ^ q(n-12) ^ q(n-11) ^ q(n-10) ^
 q(n-9) ^ q(n-5) ^ q(n-4) ^ q(n-3)``, with the first 15 values from ``PN_INIT`` (0x0001) and the fifteenth zero, so
 it depends on neither the model nor the specification's register taps. With ``FILTER`` 0x0800 and finger 0 alone at
 delay 20, chip ``c`` of a PN-period slot sits in samples 620 + 2c and 621 + 2c, with the pilot chips at +-30 times
-the sequences. The 96 pilot chips give ``h`` = (5,760, 0). With the reciprocal Q feedback the estimate reads
-0x02D0_0AC8 and the test fails. Sign-off takes at most twelve bench runs a level, so the test follows ``overrun`` in one run.
+the sequences. The 96 pilot chips give ``h`` = (5,760, 0). A Q generator on the reciprocal polynomial gives
+0x02D0_0AC8 there, which the test rejects. Sign-off takes at most twelve bench runs a level, so the test follows
+``overrun`` in one run.
 
 ``long_burst`` sets ``FILTER`` 0x0902, fingers 0 to 5 at delays 10 to 15 and ``CTRL`` 0, and sends samples 0 to 699
 every 32 cycles with a PN-period boundary at sample 100, samples 700 to 749 one cycle apart, sample 750 67 cycles
 later and samples 751 to 2,550 one cycle apart. The sample count advances 1,851 in 1,917 cycles while the engine
 advances at most 100, so its lag passes 2,048. Every design assertion must hold, and ``SMP_OVERRUNS`` must count at
-least one lost sample, at most three in four, once each on ``stat_event``. Before the tap assertion left out the
-overrun lags it failed in this run (tap age 2,049). The bench has ``FINGERS`` = 6; the input of the same case for
-``FINGERS`` = 12 (samples 700 to 718 one cycle apart, 719 82 cycles later, then 1,800 one cycle apart) was run once
-in a copy of the tree with ``FINGERS`` = 12 in the package, where it failed before the change and passes with it; the
-other runs of the bench expect six fingers and that copy is not part of the bench.
+least one lost sample, at most three in four, once each on ``stat_event``. The bench has ``FINGERS`` = 6, so the
+run leaves the engine behind with six fingers only (see Known weaknesses).
 
 In ``+test=reset`` fingers 4 and 5 share a delay, so they track alike. The bench reads ``FINGER`` 4 in every cycle
 around the first pilot update to find the cycle of its step, and half a slot later writes it in the cycle of the
@@ -118,12 +115,13 @@ with AHB traffic but with no sample stream or decoder traffic.
 ``demod_reset_short`` enables all 64 ``HYP`` entries with ``LEN`` 4 and the highest thresholds, streams random
 samples on all four carriers and resets the demod domain once every carrier has compared some of its entries and
 ``PERF_COUNT`` still rises, so slot-buffer reads are in flight. The width comes from ``+reset_cycles=N``, or else
-from the run's seed, and is printed. Sign-off's seed gives two cycles. Widths of one and three cycles were run by
-hand on the same build and passed. The demod registers, the counters and the partitions' registers must then read
+from the run's seed, and is printed. Sign-off's seed gives two cycles. The bench binary of run make-signoff-10 also
+passes with ``+reset_cycles=1`` and ``+reset_cycles=3`` (seed 1), widths that sign-off's bench does not run. The
+demod registers, the counters and the partitions' registers must then read
 their reset values with ``IRQ_STATUS`` clear and ``dec_valid`` low, and after the setup is written again every
 carrier must lock at the next PN-period strobe with its partition counters at 0. The run does not follow a whole
-slot after the reset. A read-to-energy assertion that also follows reads issued before the reset fails in this run
-about three cycles after ``rst_demod_n`` rises, at each of the three widths.
+slot after the reset. The read-to-energy assertion follows only reads issued after the last demod reset, since a
+reset clears the pipeline behind them.
 
 The 12-cycle bound and the one-cycle compare and choice are assertions in the RTL (``demod_top`` and
 ``hyp_scheduler``), checked in every top run, as is ``a_early_select`` in each bank (the registered input select equals ``take_b`` in
@@ -172,10 +170,9 @@ Check                          What it does
 
 The exhaustive energy test was seen to fail with the sign's correction moved one weight up (81,920 mismatches in
 131,072 pairs). A formal proof of the same equality in Yosys (``sat -prove``) and ABC (``dprove``) did not finish and
-was stopped; the exhaustive run covers every input, since the block holds no state. The scan-shift simulation found
-that the reset-state synchronizers of the top took their reset from registers on the chains, which reset them at
-random while shifting. The RTL was changed (test mode now resets them from their own domain's reset), and with those
-resets held inactive in a copy of the placed netlist all ten chains passed. The simulation has no delays, so shift
+was stopped; the exhaustive run covers every input, since the block holds no state. The scan-shift simulation runs
+in test mode, where the top's reset-state synchronizers take their reset from their own domain's reset port and not
+from registers on the chains (Acerola-DEMOD specification, section Test). The simulation has no delays, so shift
 timing and hold are left to sign-off.
 
 Mutants
@@ -205,6 +202,8 @@ Known weaknesses
 - The top's runs take 25 to 29 s on a quiet machine and up to 43 s on a loaded one, near the 40 s budget.
 - The overrun and reset runs check counters, outputs and recovery, not slot contents, since the model has no
   cycle-level view of lost samples.
+- Both benches are built with ``FINGERS`` = 6, the package's value, so no run covers a partition with more fingers,
+  the overrun case of ``long_burst`` included.
 - The stall run's last packet is compared with the model only up to the demod reset that cuts it (261 of 514 words).
 - No run fills the FIFO to 1,024 words, writes ``THRESH`` while a slot is under test, writes a ``HYP`` entry between
   its choice and its compare, announces a slot in the cycle of a packet's last decover vector, takes a slot while

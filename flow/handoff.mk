@@ -159,7 +159,7 @@ handoff-check-test: views
 	  echo "FAIL: the abstract check passed a closed keep-out"; exit 1; fi
 	grep "the obstructions differ from the outline less the keep-out" $(HANDOFF_CHECK_TEST)/lef.log
 # The list must name shapes that the stream holds inside the keep-out: the top's row under it is empty, so only its
-# TopMetal2 straps are there (a list without Metal1 lines, the first form of this case, no longer differs)
+# TopMetal2 straps are there, and the bad list leaves them out
 	@echo "handoff-check-test: a keep-out list without the TopMetal2 straps that the stream holds (must fail)"
 	@grep -q '^TopMetal2 ' $(HANDOFF_OUT)/logs/demod_top.keepout || { echo "FAIL: the keep-out list names no TopMetal2 strap"; exit 1; }
 	grep -v '^TopMetal2 ' $(HANDOFF_OUT)/logs/demod_top.keepout > $(HANDOFF_CHECK_TEST)/straps.keepout

@@ -95,6 +95,22 @@ Beside the run, ``make cell-table`` and ``make cell-table-check`` ran in the sam
 databases: the hierarchical synthesis of the top is 9.0% below the flat one with buffers (33,130 against 36,394) and
 10.5% above it without (31,597 against 28,599), so the check fails as before; the partition is within 4.0%.
 
+Later readings of this run's build
+----------------------------------
+
+``flow/scripts/stage_report.tcl`` on the final partition (ECO variant, ``6_final``, the flow's extraction, slow
+corner) gives the SRAM clock arrivals against the registers' mean of 1.856 ns:
+
+::
+
+    mean_register_arrival_clk_demod 1.856
+    sram_clock u_sample_buffer.u_macro/A_CLK 1.208
+    sram_clock u_slot_buffer.u_ram0.u_macro/A_CLK 1.414
+    sram_clock u_slot_buffer.u_ram1.u_macro/A_CLK 1.537
+
+so the SRAMs are clocked 0.65, 0.44 and 0.32 ns ahead. The top bench binary of the run passes ``+test=demod_reset_short``
+with ``+reset_cycles=1``, ``2`` and ``3`` (seed 1, ``BENCH PASS`` each).
+
 The final top is pictured below (``flow/scripts/stage_picture.tcl`` on the ECO variant's ``6_final``).
 
 .. image:: img/make_signoff_10_top.png

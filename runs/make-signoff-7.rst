@@ -73,4 +73,14 @@ partition ECO that put a sg13g2_buf_4 at the pin of each output whose buffer was
 ``3884f47``) made the comparison worse in run make-signoff-9 (118 of 2,920 arcs optimistic at fast, up to
 +0.018 ns, against 9), and was taken out again; the cause was not found.
 
+Partition bench test long_burst
+-------------------------------
+
+Before commit ``beb88f9`` the partition bench's ``long_burst`` test, in its run ``+test=overrun,short_pn,long_burst``,
+stopped on the finger engine's tap assertion (tap age 2,049). With the commit it passes, with ``SMP_OVERRUNS`` at 757
+of the 1,851 burst samples. The same case at ``FINGERS`` = 12 (samples 700 to 718 one cycle apart, sample 719 82
+cycles later, then 1,800 one cycle apart) ran once in a copy of the tree with ``FINGERS`` = 12 in the package: it
+stopped on the assertion before the commit and passed with it. The other runs of the bench expect six fingers, so
+that copy is not part of the bench.
+
 The layouts of this run were replaced by the next run in the same build, so no picture was kept.

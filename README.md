@@ -21,14 +21,8 @@ project check and every check's test passed but `compare-views` and its test: th
 cell table's hierarchical synthesis against the flat one. The tool did not check metal density at either level.
 Release 1.2 (`d2f8b4d`, run `make-signoff-11`, below) is the current release, with the same layouts. Flat timing over both levels is the hold sign-off across the partition boundary.
 
-**RTL freeze.** The RTL is frozen at commit `e2bffc5` ("Select each bank's input vector from a local register"). After it, an RTL change needs a reason from a report, a
-review or a failing test, named in its commit. Three changes followed it: the Q short-PN feedback of the air interface
-(`38c2c63`, which changes the partition's netlist), the read-to-energy assertion after a demod reset shorter than
-its look-back (`923cd00`, assertion logic only, which synthesis removes) and the finger engine's tap assertion in the
-overrun case, when samples closer than 32 cycles leave the engine more than 2,048 samples behind (`beb88f9`,
-assertion logic only). Synthesis removes assertions after its coarse optimization, so the last change still moved the
-partition's synthesized netlist (14,241 cells in the flow's count, against 14,246 before), and both levels were laid
-out again.
+**RTL freeze.** The RTL is frozen at commit `e2bffc5`; the specification, section RTL freeze, gives the rule for
+changes after it and the commits that made them.
 
 ## Targets
 
